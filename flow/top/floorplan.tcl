@@ -22,11 +22,14 @@ source $platform/openRoad/make_tracks.tcl
 
 # Notch
 # OpenROAD dies are rectangles, so the notch is cut out of the rows and covered by
-# a placement blockage and by routing blockages on every layer.
+# a placement blockage and by routing blockages on every layer. The row just below
+# the notch stops at the notch too: its upper rail lies on the notch edge, half
+# inside the rail layers' blockages, so the grid builder leaves that rail out, and
+# the cells of that row between two SRAMs had no ground (one open net in LVS).
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [dbu $notch_y0] || [$box xMax] <= [dbu $notch_x0]} {
+  if {[$box yMax] < [dbu $notch_y0] || [$box xMax] <= [dbu $notch_x0]} {
     continue
   }
   set site [$row getSite]

@@ -35,11 +35,23 @@ define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domain
   -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# SRAMs
+# Data SRAMs
 # Their M4 supply pins are reached by the band's M5 straps.
-define_pdn_grid -name srams -macro -cells $macro_libraries -voltage_domains CORE \
+define_pdn_grid -name data_srams -macro -cells $data_sram -voltage_domains CORE \
   -halo [lrepeat 4 $macro_grid_halo]
-add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid data_srams -layers {M4 M5}
+
+# Tag SRAMs
+# A tag SRAM draws two thirds of a data SRAM's current through a sixth of its pin
+# length, and with the band's straps alone its supply reached the M6 straps through
+# two M5 straps a rail: the worst static drop of the top (2.26%) stood there. Their
+# own M5 straps, close enough that the pins' current runs at most half a pitch on
+# M4, spread that current over many M4 and M6 crossings.
+define_pdn_grid -name tag_srams -macro -cells $tag_sram -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_grid_halo]
+add_straps tag_srams M5 $strap_tag_m5
+add_pdn_connect -grid tag_srams -layers {M4 M5}
+add_pdn_connect -grid tag_srams -layers {M5 M6}
 
 pdngen -failed_via_report $build/reports/2_pdn_failed_vias.rpt
 

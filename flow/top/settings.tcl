@@ -76,6 +76,9 @@ set strap_m9 {1.6 1.0 10.8 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set macro_grid_halo 1.0
+set data_sram fakeram7_64x256
+set tag_sram fakeram7_64x28
+set strap_tag_m5 {0.12 0.072 1.08 0.3}
 
 # Routing layers
 set min_routing_layer M2
