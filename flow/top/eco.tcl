@@ -1,4 +1,4 @@
-# Hold repair on the routed shs_top with extracted wires, and a route of what it changed
+# Slew, setup and hold repair on the routed shs_top with extracted wires, and a route of what it changed
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing_report.tcl
@@ -13,7 +13,7 @@ write_spef $build/8_eco_routed.spef
 read_spef $build/8_eco_routed.spef
 report_slack_table $build/reports/8_eco_before.rpt
 
-# Slew, then hold in func and in shift
+# Slew, setup, then hold in func and in shift
 # Setup repair on the global routes strung some long nets through weak buffers, whose
 # routed inputs come out over the 320 ps limit of the kit. Only those nets are repaired:
 # a repair of every net on the extracted wires buffered 3,500 nets that run over the
@@ -40,6 +40,10 @@ if {[llength $slow_nets]} {
   repair_design
   unset_dont_touch [get_nets *]
 }
+# Setup on the extracted wires: the last few paths that routing left short, such as
+# the L2 port inputs through their hold buffers (-9.3 ps on the routed layout of
+# the tag SRAMs' grid). Hold repair after it keeps to the setup slack that it leaves.
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set ::SIGNOFF_MODE shift

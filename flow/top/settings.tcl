@@ -122,6 +122,8 @@ set hold_margin 25
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # The routed database is repaired to 10 ps of hold on its extracted wires.
 set eco_hold_margin 10
+# and to 10 ps of setup at SS
+set eco_setup_margin 10
 set hclk_delay_cell HB4xp67_ASAP7_75t_L
 set hclk_delay_tolerance 10
 set hclk_delay_cells_max 40
