@@ -98,11 +98,36 @@ SIGNOFF_INPUTS_shs_part ?= $(PART_NETLIST) $(BUILD)/shs_part/final/shs_part.def 
 SIGNOFF_INPUTS_shs_top ?= $(TOP_NETLIST) $(BUILD)/shs_top/final/shs_top.def $(BUILD)/shs_top/final/shs_top.gds \
 	$(BUILD)/shs_part/views/shs_part.lef $(BUILD)/shs_part/views/shs_part_ss.lib
 
-.PHONY: signoff signoff-shs_part signoff-shs_top
-signoff: signoff-shs_part
-	$(MAKE) signoff-shs_top
+WHOLE_SIGNOFF_CORES ?= 8
+
+.PHONY: signoff-shs_part signoff-shs_top
 signoff-shs_part signoff-shs_top: signoff-%: $$(SIGNOFF_INPUTS_$$*)
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES)
+
+# SLVT share (at most 35%) and the cells the kit update would ban (under 3%) in the
+# final netlist of each level
+.PHONY: final-cell-reports
+final-cell-reports: $(BUILD)/shs_part/final/cell_report.txt $(BUILD)/shs_top/final/cell_report.txt
+$(BUILD)/%/final/cell_report.txt: $(BUILD)/%/final/$$*.v scripts/cell_report.py
+	python3 scripts/cell_report.py $< --top $* --max-slvt-pct 35 --max-banned-pct 3 > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(cells|slvt|banned_by_update)' $@
+
+# make signoff: every level rebuilt to GDS from the committed files, the whole
+# sign-off run of each, and the own checks on the final layouts and netlists. Each
+# step runs in its own make run and log; a failed step does not stop the others,
+# and the target fails when any step failed.
+SIGNOFF_STEPS := signoff-shs_part top-flow signoff-shs_top part-check check-scan-part \
+	check-scan-top check-fourstate final-cell-reports flat-timing ir-split
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps; done
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed; logs in $(BUILD)/steps"; \
+	test $$failed -eq 0
 
 # CI: chains of steps side by side, each step in its own make run and log
 PART_FLOW_TARGET ?= part-place
@@ -130,9 +155,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+STEP_DIR ?= $(BUILD)/ci
+
 ci-step:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $(STEP) > $(BUILD)/ci/$(STEP).log 2>&1; then result=passed; else result=failed; fi; \
-	echo "$$result $$(( $$(date +%s) - start )) s" > $(BUILD)/ci/$(STEP).status; \
-	echo "ci step $(STEP): $$(cat $(BUILD)/ci/$(STEP).status)"; \
-	if [ $$result = failed ]; then tail -n 25 $(BUILD)/ci/$(STEP).log | sed 's/^/  | /'; fi
+	if $(MAKE) --no-print-directory $(STEP) > $(STEP_DIR)/$(STEP).log 2>&1; then result=passed; else result=failed; fi; \
+	echo "$$result $$(( $$(date +%s) - start )) s" > $(STEP_DIR)/$(STEP).status; \
+	echo "step $(STEP): $$(cat $(STEP_DIR)/$(STEP).status)"; \
+	if [ $$result = failed ]; then tail -n 25 $(STEP_DIR)/$(STEP).log | sed 's/^/  | /'; fi
