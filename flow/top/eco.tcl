@@ -40,6 +40,41 @@ if {[llength $slow_nets]} {
   repair_design
   unset_dont_touch [get_nets *]
 }
+# Port buffers
+# The tree stage's setup repair can remove an input's own buffer, and eight AHB
+# inputs met logic with no buffer at the pin in the whole run of the tag SRAMs'
+# layout. Each input that meets logic gets its buffer back, and every port buffer
+# is kept from the repairs below. A hold cell at the pin counts as its buffer.
+set block [ord::get_db_block]
+set rebuffered {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || $name in $unbuffered_ports} {
+    continue
+  }
+  set net [$port getNet]
+  set logic 0
+  foreach load [$net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    set buffer 0
+    foreach pattern [concat $port_buffer_pattern $hold_cells] {
+      if {[string match $pattern $master]} {
+        set buffer 1
+      }
+    }
+    if {!$buffer} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set place [lmap value [lrange [[$port getBBox] ll] 0 1] {expr {$value / 1000.0}}]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -location $place -buffer_name port_buffer
+    lappend rebuffered $name
+  }
+}
+puts "port buffers put back: [llength $rebuffered] inputs $rebuffered"
+set_dont_touch [get_cells port_buffer*]
+
 # Setup on the extracted wires: the last few paths that routing left short, such as
 # the L2 port inputs through their hold buffers (-9.3 ps on the routed layout of
 # the tag SRAMs' grid). Hold repair after it keeps to the setup slack that it leaves.

@@ -114,7 +114,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/sig/8_route
 
 # Hold repair on the routed database by ECO, and a route of what it changed
 $(eval $(call signature,$(TOP_BUILD)/sig/8_eco,$(TOP_BUILD)/8_route.odb $(TOP_COMMON) $(TOP_REPAIR_TIMING) \
-	$(TOP_FLOW)/eco.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Clock tree|Fill)))
+	$(TOP_FLOW)/eco.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Placement|Clock tree|Fill)))
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/sig/8_eco
 	$(call top_run,eco)
 	@sed -n '1,5p' $(TOP_BUILD)/reports/8_eco_before.rpt
