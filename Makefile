@@ -111,7 +111,7 @@ final-cell-reports: $(BUILD)/shs_part/final/cell_report.txt $(BUILD)/shs_top/fin
 $(BUILD)/%/final/cell_report.txt: $(BUILD)/%/final/$$*.v scripts/cell_report.py
 	python3 scripts/cell_report.py $< --top $* --max-slvt-pct 35 --max-banned-pct 3 > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
-	grep -E '^(cells|slvt|banned_by_update)' $@
+	grep -E '^(cells|vt SLVT|banned_by_update)' $@
 
 # make signoff: every level rebuilt to GDS from the committed files, the whole
 # sign-off run of each, and the own checks on the final layouts and netlists. Each
