@@ -11,8 +11,11 @@ Testbench runs are named by their ``+test`` argument. All twelve pass on the
 sources of commit e319900, in the sign-off command's bench check of the first whole
 sign-off run of the partition, which runs the top-level testbench with the
 partition inside it. The bench figures there are 1,000 quads per 1,000 cycles,
-13-cycle hits and 6 added cycles on a miss that hits the metadata cache. Other runs
-are named as in the table of runs (S1, B1, C1, P1 to P3, T1 to T9).
+13-cycle hits and 6 added cycles on a miss that hits the metadata cache. They pass
+again, with the same figures, on the frozen sources of commit 0610e84 in the whole
+runs W5 (partition) and W7 (top, layout of c4a4c70), both SIGNOFF PASS. Other runs
+are named as in the table of runs (S1, B1, C1, P1 to P5, T1 to T15) and its records
+(W1 to W7, F1, F2).
 
 The first whole sign-off run of the partition read the routed layout of commit
 0d05b2d with the sources of commit e319900, and it ended in FAIL. Most of its
@@ -60,8 +63,11 @@ Plan review
        band
      - open. Overflow 97 tracks at T9 (d3ac1de), 33 tracks at bb854f6 with the
        band at 94.2 um (east) to 104.8 um, and 105 tracks at T12 (e81a565) once the
-       trees, port buffers and hold repair are in. Detailed routing of T12 ends
-       with no violation, but the global route is not yet free of overflow.
+       trees, port buffers and hold repair are in, and 160 tracks on the final
+       layout T15 (c4a4c70), 115 of them on M6 and 39 on M4, at the bank strips
+       and along the partitions' north edges. Detailed routing ends with no
+       violation each time. Seven further tries of floorplan and routing settings
+       did not clear it (runs/top_route.rst), so the row stays open.
    * - R3
      - Four dispatch credits against a five-edge loop let one tile run at 800
        quads per 1,000 cycles.
@@ -145,16 +151,17 @@ Plan review
      - pass for the shift simulations: the partition's (``make check-scan-part``,
        CI run C2) and the top's 12 chains through the lockup latch (``make
        check-scan-top`` on the placed top). Shift-mode timing of the top's final
-       layout is clean at sign-off (W4, e81a565, hold +19.1 ps at FF); the top's
-       whole run W3 had missed shift hold by 6.1 ps before the hold ECO.
+       layout is clean in the whole run W7 (c4a4c70, shift hold +15.9 ps at FF)
+       and in flat timing F2 (+13.1 ps); the top's whole run W3 had missed shift
+       hold by 6.1 ps before the hold ECO.
    * - R13
      - A 300 ps top insertion delay would leave 55 ps of the 50% output budgets.
      - medium
      - None needed. Budgets count from the mean arrival at the port registers, so
        the remaining risk is their spread, held within 30 ps of the mean.
      - sign-off clock checks and port-register skew at both levels
-     - pass. Port-register spread 7.9 ps at the partition (W1) and 24.2 ps at
-       the top (W4, e81a565), against 30 ps.
+     - pass. Port-register spread 8.3 ps at the partition (W5) and 18.8 ps at
+       the top (W7, c4a4c70), against 30 ps.
    * - R14
      - One west port of one quad a cycle leaves three quarters of the compare
        lanes idle on a steady stream of hits.
@@ -178,9 +185,10 @@ Plan review
      - One metadata register per bank beside its SRAMs, bank select in the next
        cycle.
      - placed timing of the metadata read path at SS
-     - pass at placement, +173.9 ps at T9 (d3ac1de) with ideal clocks. This is
-       an estimate, because the SRAM timing is typical only. Not yet timed after
-       routing.
+     - pass. +173.9 ps at T9 (d3ac1de) with ideal clocks, and +560.9 ps from
+       the data SRAMs and +180.8 ps from the tag SRAMs on the routed and extracted
+       T15 (c4a4c70) at SS. These are estimates, because the SRAM timing is
+       typical only.
    * - R17
      - A miss-latency bound of 22 passes a 13-cycle hit with 9 added cycles.
      - low
@@ -193,9 +201,8 @@ Plan review
      - Estimate raised to 4,100 um2 with the swap counted, redone after the first
        synthesis.
      - first synthesis, placement utilization at both levels
-     - open. Partition 28,477 cells in S1 and 53.0% utilization after routing in
-       its first whole sign-off run. Top 18,592 cells at its first synthesis
-       (ced5ba7), and no utilization figure for the top yet.
+     - pass. Partition 28,477 cells in S1 and 53.0% utilization after routing.
+       Top 18,736 cells at synthesis and 6,665 um2 of cells routed (W7).
    * - R19
      - Across a primitive edge on a tile border, an extended plane and a raw
        tile's true neighbour filter differently (32,768 against 0 at
@@ -281,9 +288,10 @@ specification showed four more. They are listed with how the design takes them.
        partition's 1% share, also for the mirrored P0.
      - The strap pattern is symmetric about the partition's centre line.
      - static IR drop at sign-off, both levels
-     - open. The partition reads 0.22% (VSS) and 0.18% (VDD) in W1, and the top
-       2.26% (VDD) and 2.23% (VSS) in W3, over its 2% share, worst at the tag SRAM
-       of bank 1 way 1. Both rest on the SRAMs' estimated power.
+     - pass. The partition reads 0.22% (VSS) and 0.18% (VDD) in W5. The top read
+       2.26% in W3, over its 2% share, at the tag SRAMs, which now have M5 straps
+       of their own, and reads 1.82% (VDD) and 1.97% (VSS) in W7. The sum is 2.19%
+       at most (``make ir-split``). All rest on the SRAMs' estimated power.
    * - N3
      - The dispatch payload grows by the 35-bit metadata address.
      - It grew further by the raw line, pitch and format. The partition has 1,267

@@ -228,9 +228,16 @@ and 1 mW for each 64x28, which is 16 mW in the band and 6 mW in each partition.
 The logic's power comes from the workload run's activity.
 
 The partition alone reads 0.18% on VDD and 0.22% on VSS (1.56 mV, at the even-row
-SRAM) in its first whole sign-off run, with 14.1 mW at TT on the workload, 11.6 mW
-of it in the SRAMs. Both are estimates, because the SRAM power is. The top's IR
-drop has not been run.
+SRAM) in its whole sign-off runs, with 13.9 mW at TT on the workload, 11.6 mW of it
+in the SRAMs. Both are estimates, because the SRAM power is.
+
+The tag SRAMs set the top's drop. Each draws 3.8 mW through eight thin M4 pins, and
+the band's straps alone met them at two M5 straps a rail, which read 2.26% in the
+top's first whole run. Each tag SRAM now has its own M5 straps at 1.08 um, so that
+its current reaches the M6 straps through 14 crossings a rail. The top then reads
+1.82% on VDD and 1.97% on VSS at the tag SRAM of bank 0 way 0, with 106 mW at TT,
+and the sum with the partition's own drop is 2.19% at most, within the 3%
+(``make ir-split``). These are estimates as well.
 
 Clocks
 ------
@@ -239,8 +246,9 @@ Clocks
 to its own registers, the eight SRAMs and the four partition clock pins. It starts
 each partition pin early by the partition's own insertion delay, so that the
 registers on both sides of each partition edge see the same arrival. Flat timing
-across the hierarchy is the proof. Its check passes on the partition alone in
-``func`` and ``shift`` (commit 0ad8898), and it has not been run on the top.
+across the hierarchy is the proof (``make flat-timing``: both netlists, each
+partition's SPEF read by path, both modes at SS and FF). On the routed top it passes
+with +19.0 ps of setup at SS and +13.1 ps of hold at FF in ``func`` (run F1).
 Port budgets count from the mean arrival at the port registers, so insertion delay
 does not eat them, but the registers on each top port must arrive within 30 ps of
 their mean.
@@ -272,11 +280,11 @@ Sign-off's extraction read hold about 3 ps worse than the flow did, so the flow 
 repairs hold to 20 ps on estimated wires. Paths into and out of the staging SRAMs
 are estimates.
 
-The top has been timed with ideal clocks only. Placed at SS in run T9 it meets
-setup (the worst path has +25.4 ps), and the metadata read from the SRAMs into the
-bank register, the cycle that the design review's row R16 is about, has +173.9 ps,
-an estimate. After global routing and before any repair of the long wires, T9
-reads -127 ps. The top's clock tree is not in a committed run yet.
+The routed top meets setup with +14.1 ps at SS and hold with +15.9 ps at FF in its
+whole sign-off run, and its port registers arrive within 18.8 ps of their mean. The
+metadata read from the data SRAMs into the bank register, the cycle that the design
+review's row R16 is about, has +560.9 ps after routing, and the tag read +180.8 ps,
+both estimates because the SRAM views are typical only.
 
 Scan
 ----
@@ -284,13 +292,13 @@ Scan
 Flops are swapped for scan flops after the floorplan and stitched by location
 after a first global placement. Each partition has 8 chains of 927 or 928 flops, a
 spread of 0.1% (floorplan check of the placed partition, run P3 and each run since).
-The top has 12 chains of 614 or 615 flops (run T9). Its ``hclk`` flops sit at the
-head of chain 0, with a lockup latch where it moves to ``sclk`` flops. In ``shift``
-the tester drives both clocks in phase at 100 MHz, and that hop is timed.
+The top has 12 chains of 614 or 615 flops. Its ``hclk`` flops sit at the head of
+chain 0, with a lockup latch where it moves to ``sclk`` flops. In ``shift`` the
+tester drives both clocks in phase at 100 MHz, and that hop is timed.
 
-The scan shift simulation of the placed partition (``make check-scan-part``) shifts
-every chain as listed at 100 MHz with no flop off the model, in CI run C1 at
-6d17bbd. The top's shift simulation has not been run.
+The scan shift simulations of the placed partition and top (``make
+check-scan-part``, ``make check-scan-top``) shift every chain as listed at 100 MHz
+with no flop off the model.
 
 Threshold voltages and the kit update
 -------------------------------------
@@ -314,13 +322,14 @@ partition       36,659 (90f7710)      at most 1,099 (3%)   at most 2,932 (8%)
 top, own cells  18,592 (synthesis)    at most 557 (3%)     at most 1,487 (8%)
 ==============  ====================  ===================  =====================
 
-The routed partition has 1.6% SLVT cells and no banned instance at 0d05b2d, and
-2.4% and none at 90f7710. The top has not been routed, no database is frozen yet,
-and the timing run with the update's RC scaling has not been made.
+The routed partition has 2.4% SLVT cells and the routed top 10.3%, and neither has a
+banned instance (``make final-cell-reports``). No database is frozen yet, and the
+timing run with the update's RC scaling has not been made.
 
-Setup is closed with 30 ps of slack left at freeze, so that the added wire
-capacitance can be absorbed. Before freeze the frozen database is timed once with
-the update's RC scaling to check that margin.
+Setup was planned to close with 30 ps of slack left at freeze, so that the added
+wire capacitance can be absorbed. The partition has +68.2 ps, but the top has only
++14.1 ps, so the update's ECO has to recover setup at the top. Before the ECO the
+routed database is timed once with the update's RC scaling to size that work.
 
 Budgets
 -------
@@ -330,14 +339,14 @@ Budget         Plan                                      Built
 =============  ========================================  =========================================
 cells          partition 25,000 and top 16,000 of its    partition 28,477 and top 18,592 at
                own, 116,000 in all                       synthesis, 132,500 in all
-SLVT           at most 35% of cells at each level        partition 1.6% (0d05b2d) and 2.4%
-                                                         (90f7710), top not routed
-setup          placed timing at SS within 5% of the      partition +54.2 ps routed in its whole
-               period in the first pass, closed with     sign-off run, top +25.4 ps placed (T9)
+SLVT           at most 35% of cells at each level        partition 2.4% and top 10.3%, routed
+setup          placed timing at SS within 5% of the      partition +68.2 ps and top +14.1 ps
+               period in the first pass, closed with     routed, in their whole sign-off runs
                30 ps left at freeze
-kit update     banned classes under 3% of each level's   partition 0 banned, top not routed
+kit update     banned classes under 3% of each level's   0 banned at both levels, routed
                instances at freeze
-IR             2% top and 1% partition                   partition 0.22% (estimate), top not run
+IR             2% top and 1% partition                   partition 0.22% and top 1.97%
+                                                         (estimates)
 =============  ========================================  =========================================
 
 ``L0_ENTRIES`` moves the partition's size most (planned 4, accepted 2 to 6). It was
@@ -346,3 +355,12 @@ stays above the estimate at every size, mostly because it holds about 7,400 flop
 against the planned 5,500, in the input queue (six quads of 280 bits) and in the
 stage registers that carry the 128-bit reference and the fractions down the
 pipeline. Nothing was cut to reach the estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0610e84, the last change to ``rtl/``. Both levels were
+synthesized, laid out and signed off from it in the whole runs W5 and W7, with
+coverage (90% of lines and branches) checked in CI. From the freeze on, a change to
+the RTL needs a reason from a report, a review or a failing test, given in its
+commit message.

@@ -19,10 +19,14 @@ P4     part     0d05b2d   GDS             +54.2       0         +2.3 FF    0    
 P5     part     90f7710   GDS             +59.2       0         +14.7 FF   0                   0      54.0% utilization
 T10    top      bb854f6   global route    --          --        --         33 tracks           --     band 104.8 um
 T12    top      e81a565   GDS             +52.9       0         +19.1 FF   105 tracks          0      box 498.15 x 349.65 um
+T13    top      c03cb62   GDS             -9.3        -21.1     +12.1 FF   160 tracks          --     tag SRAM grid, notch row
+T14    top      ce5e7cf   GDS             +13.9       0         +16.0 FF   160 tracks          0      setup ECO
+T15    top      c4a4c70   GDS             +14.1       0         +15.9 FF   160 tracks          0      box 498.15 x 349.65 um
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
 
 For the top the WNS column gives the placed figure, then the figure after global
-route without any repair of the long wires.
+route without any repair of the long wires. From T12 on, a GDS row gives the routed
+figures (T15 those of its whole sign-off run W7).
 
 Records
 -------
@@ -36,3 +40,4 @@ Records
 * `Partition to GDS <part_route.rst>`_ (runs P4, P5)
 * `Partition sign-off runs <part_signoff.rst>`_ (runs W1, W2)
 * `Top to GDS and its sign-off runs <top_route.rst>`_ (runs T10 to T12, W3, W4)
+* `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W7, F1, F2)
