@@ -66,7 +66,8 @@ Whole runs
 W5, the partition on its unchanged layout, and W7, the top on the layout of T15, both
 end in SIGNOFF PASS, and both wrote their figures to ``runs/signoff.csv`` with
 ``--record``. The partition took 16 minutes and the top 37, of which DRC took 28
-(350 of 1,750 windows). ``make ir-split`` on the two reports passes, and flat timing
+(350 of 1,750 windows). Their check lines are in ``runs/excerpts/``, with those of
+flat timing and the IR split. ``make ir-split`` on the two reports passes, and flat timing
 of the routed top with its four partitions passes in both modes (F1 on T14, F2 on
 T15, the same figures).
 
