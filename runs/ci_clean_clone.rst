@@ -13,3 +13,9 @@ Run C2, the same at commit df7d04d: all 19 steps passed in 8 minutes 31 seconds
 (``ci: 19 passed, 0 failed``). The longest chain is the top's coverage and mutants
 (7 minutes 22 seconds at 5 threads); the partition's outline now follows its
 synthesized netlist, and its floorplan check passes.
+
+Run C3, ``make ci`` with an empty ``HOME`` in a fresh clone of commit 0ce3348 (the
+closed layouts of W5 and W7), while a whole ``make signoff`` ran in another clone:
+all 19 steps passed in 6 minutes 35 seconds (``ci: 19 passed, 0 failed``), the
+longest chain again the top's bench, coverage and mutants (6 minutes 35 seconds).
+``.ci/run`` itself was not run here; it calls the same target after installing.
