@@ -67,8 +67,11 @@ model-tests:
 
 cell-report-bad:
 	@if python3 scripts/cell_report.py tests/cases/slvt_heavy.v --top slvt_heavy --max-banned-pct 3; then \
-	  echo "cell-report-bad: the SLVT-heavy netlist passed"; exit 1; fi
-	@echo "cell-report-bad: the SLVT-heavy netlist failed as expected"
+	  echo "cell-report-bad: the SLVT-heavy netlist passed the ban limit"; exit 1; fi
+	@if report="$$(python3 scripts/cell_report.py tests/cases/slvt_heavy.v --top slvt_heavy --max-slvt-pct 35)" \
+	  || ! grep -q '^FAIL: SLVT share' <<< "$$report"; then \
+	  echo "cell-report-bad: the SLVT-heavy netlist passed the SLVT limit"; exit 1; fi
+	@echo "cell-report-bad: the SLVT-heavy netlist failed the ban and the SLVT limits as expected"
 
 # Early constraint checks: the placed DEF where the flow makes one, else the netlist
 PART_EARLY_DB ?= $(or $(PART_PLACED_DEF),$(PART_NETLIST))
