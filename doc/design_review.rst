@@ -90,9 +90,10 @@ Plan review
      - Banned classes under 3% of each level at freeze, and the frozen database
        timed once with the update's RC scaling.
      - cell report by threshold voltage at freeze, timing run with the scaled RC
-     - open. Routed partition at 0d05b2d has 1.6% SLVT and 0 banned instances
-       (2.4% and 0 at 90f7710). No freeze yet, the top is not routed, and the
-       timing run with the scaled RC is not run.
+     - open. The routed partition has 2.4% SLVT and the routed top (T15,
+       c4a4c70) 10.3%, and neither has a banned instance (final cell reports).
+       The RTL is frozen at 0610e84. The timing run with the scaled RC is not
+       run yet.
    * - R6
      - ``hrst_n`` just before a register write's request rises lets the ``sclk``
        side write a torn value, and a toggle handshake can make a phantom
