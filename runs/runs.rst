@@ -40,4 +40,4 @@ Records
 * `Partition to GDS <part_route.rst>`_ (runs P4, P5)
 * `Partition sign-off runs <part_signoff.rst>`_ (runs W1, W2)
 * `Top to GDS and its sign-off runs <top_route.rst>`_ (runs T10 to T12, W3, W4)
-* `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W7, F1, F2)
+* `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W8, F1, F2)

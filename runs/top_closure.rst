@@ -1,7 +1,7 @@
 Top closure and the whole sign-off runs
 =======================================
 
-Runs T13 to T15, W5 to W7 and F1, F2: the fixes for the open items of W3 and W4,
+Runs T13 to T15, W5 to W8 and F1, F2: the fixes for the open items of W3 and W4,
 the whole sign-off runs of both levels with ``--record``, and flat timing of the
 routed top with its four partitions. The top flow ran on 3 threads, the sign-off
 runs on 8.
@@ -103,5 +103,14 @@ gate-level runs                 24 of 24          24 of 24
 ==============================  ================  ==============================
 
 Power and IR rest on the SRAMs' estimated power and the SRAM timing on their typical
-views, so those figures are estimates. Not run here: ``make signoff`` from a clean
-checkout in one go; its steps were run one at a time on this build.
+views, so those figures are estimates.
+
+W8 is ``make signoff`` with an empty ``HOME`` in a fresh clone of commit 0ce3348,
+while CI run C3 ran beside it. It rebuilt both levels from synthesis to GDS and ran
+all ten steps in 60 minutes: both whole runs SIGNOFF PASS (the record check within
+2% of ``runs/signoff.csv``), the top's flow and floorplan checks, the partition's
+floorplan check, both scan shift simulations, the four-state check, the final cell
+reports, flat timing (12.5 minutes) and the IR split. The partition's DEF, GDS and
+views and the top's DEF came out byte for byte as in W5 and W7, and the top's GDS
+differs only in its date stamps. In a clone with no lock folder beside it the
+command reports ``lock`` as not applicable; W5 and W7 in the working tree passed it.

@@ -24,7 +24,9 @@ runs: `shs_part` in run W5 and `shs_top` in run W7 (layout of commit c4a4c70), e
 SIGNOFF PASS, with their figures recorded in `runs/signoff.csv`. The project's own
 checks pass on the same layouts: flat timing across the hierarchy in both modes, the
 IR split, the scan shift simulations of both levels, the four-state reset check, the
-floorplan checks and the final cell reports. The RTL is frozen at commit 0610e84
+floorplan checks and the final cell reports. `make signoff` in a fresh clone of
+commit 0ce3348 rebuilt both levels to GDS and passed all ten steps in 60 minutes
+(run W8), with the same layouts. The RTL is frozen at commit 0610e84
 (see the plan's section RTL freeze).
 
 What is still open:
@@ -32,8 +34,6 @@ What is still open:
 * The band overflow of the design review's row R2: 160 tracks at global route of the
   final layout (best 33, placed, run T10), with detailed routing clean. It stands in
   `signoff/pending` as `band_overflow`.
-* `make signoff` has not yet been run end to end from a clean checkout. Its steps
-  were run one by one on the build that the committed files give.
 * The top keeps +14.1 ps of setup at SS, under the 30 ps that the plan wanted at
   freeze for the kit update.
 
