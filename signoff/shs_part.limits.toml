@@ -28,3 +28,9 @@ load_ff = 5.0
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+
+# Outline at RTL freeze: the core that holds the synthesized partition at 54%
+# utilization, 153.846 x 104.490 um, with a 1.08 um margin (die 16,638 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 16700

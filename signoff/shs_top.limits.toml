@@ -85,3 +85,9 @@ max = 14
 [[goal]]
 figure = "bench_miss_added_cycles"
 max = 8
+
+# Outline at RTL freeze: the L's bounding box around the four partitions, the band
+# and the notch, 498.15 x 349.65 um (174,178 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 175000
