@@ -96,7 +96,10 @@ def main():
         if block is None or block.child_instances() < 100:
             sys.exit(f"stream.py: block {name} has no layout of its own in the merge")
 
-    layout.write(args.out, technology.save_layout_options)
+    # No timestamps, so that a rebuild from the same DEF gives the same file
+    save = technology.save_layout_options
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream.py: wrote {args.out}, top cell {top.name}, {len(list(top.called_cells()))} cells, "
           f"blocks: {' '.join(blocks) or 'none'}, black boxes: {' '.join(sorted(boxes)) or 'none'}")
 
