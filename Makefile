@@ -17,6 +17,12 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include tools/sim_checks.mk
 -include mk/flat.mk
+-include mk/kit.mk
+-include mk/k1.mk
+-include eco/part/part_eco.mk
+-include eco/top/top_eco.mk
+-include mk/eco_checks.mk
+-include mk/handoff.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
