@@ -11,6 +11,8 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(SYNTH_THREADS) vts=$(SYNTH_VTS)
+EQUIVALENCE_SETTINGS = $(EQCHECK_VERSION) $(SYNTH_VERSION)
+EQUIVALENCE_INPUTS := tools/equivalence.yaml tools/drop_output.py tools/tools.mk
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 
 .PHONY: tools
