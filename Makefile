@@ -93,12 +93,12 @@ early-shs_top: $(TOP_EARLY_DB)
 # Equivalence of the partition's last CI netlist with its RTL
 PART_CI_NETLIST ?= $(PART_PLACED_NETLIST)
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/shs_part/eqcheck/passed
-$(eval $(call signature,$(BUILD)/shs_part/eqcheck.sig,$(PART_CI_NETLIST) $(PART_NETLIST) $(PART_RTL) \
-	tools/equivalence.yaml tools/drop_output.py tools/tools.mk,$(EQCHECK_VERSION) $(SYNTH_VERSION)))
-$(BUILD)/shs_part/eqcheck/passed: $(BUILD)/shs_part/eqcheck.sig
-	@test -n "$(PART_CI_NETLIST)" || { echo "eqcheck: the partition flow names no CI netlist"; exit 1; }
+.PHONY: equivalence
+equivalence: $(BUILD)/shs_part/equivalence/passed
+$(eval $(call signature,$(BUILD)/shs_part/equivalence.sig,$(PART_CI_NETLIST) $(PART_NETLIST) $(PART_RTL) \
+	$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS)))
+$(BUILD)/shs_part/equivalence/passed: $(BUILD)/shs_part/equivalence.sig
+	@test -n "$(PART_CI_NETLIST)" || { echo "equivalence: the partition flow names no CI netlist"; exit 1; }
 	$(call equivalence,shs_part,$(PART_CI_NETLIST),$(PART_RTL),$(BUILD)/shs_part/synth/stages,$(@D),fakeram7_64x256)
 	touch $@
 
@@ -145,7 +145,7 @@ PART_CHECK_TARGET ?= part-check
 CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
-	synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),eqcheck,early-shs_part,check-scan-part,check-scan-bad \
+	synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),equivalence,early-shs_part,check-scan-part,check-scan-bad \
 	synth-top,early-shs_top,model-tests,cell-report-bad,ir-split-bad,check-fourstate,check-fourstate-bad
 
 .PHONY: ci ci-step installed

@@ -81,7 +81,7 @@ check, scan shift simulation), each also run on a bad input that must fail.
 Coverage of 90% of lines and branches is part of the coverage step.
 
 Other targets: `make synth`, `make part-final`, `make top-final`, `make bench`,
-`make early`, `make eqcheck`, `make flat-timing` (the top with its four partitions as
+`make early`, `make equivalence`, `make flat-timing` (the top with its four partitions as
 netlists in the timer), `make ir-split`, `make check-scan-top`,
 `make final-cell-reports`, and `make signoff`, which rebuilds every level to GDS,
 runs the whole sign-off of each and then every own check, each step with its own
