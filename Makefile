@@ -122,11 +122,28 @@ $(BUILD)/%/final/cell_report.txt: $(BUILD)/%/final/$$*.v scripts/cell_report.py
 	mv $@.new $@
 	grep -E '^(cells|vt SLVT|banned_by_update)' $@
 
+# Floorplan check of the routed partition, with the routed utilization tolerance, and
+# its bad input: the same layout with the top 8% of its rows taken off the core must
+# fail on utilization alone
+.PHONY: part-check-routed part-check-routed-bad
+part-check-routed: $(BUILD)/shs_part/final/shs_part.def
+	$(PART_CHECK) --routed --def $<
+
+part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
+	@mkdir -p $(BUILD)/checks
+	python3 tests/shrink_core.py $< --drop-pct 8 > $(BUILD)/checks/shrunk_core.def
+	@if $(PART_CHECK) --routed --def $(BUILD)/checks/shrunk_core.def > $(BUILD)/checks/shrunk_core.txt; then \
+	  cat $(BUILD)/checks/shrunk_core.txt; echo "part-check-routed-bad: the shrunk core passed"; exit 1; fi
+	@failed="$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/checks/shrunk_core.txt | xargs)"; \
+	  grep '^FAIL' $(BUILD)/checks/shrunk_core.txt; \
+	  [ "$$failed" = utilization ] || { echo "part-check-routed-bad: failed '$$failed', expected utilization"; exit 1; }; \
+	  echo "part-check-routed-bad: the shrunk core failed on utilization as expected"
+
 # make signoff: every level rebuilt to GDS from the committed files, the whole
 # sign-off run of each, and the own checks on the final layouts and netlists. Each
 # step runs in its own make run and log; a failed step does not stop the others,
 # and the target fails when any step failed.
-SIGNOFF_STEPS := signoff-shs_part top-flow signoff-shs_top part-check check-scan-part \
+SIGNOFF_STEPS := signoff-shs_part top-flow signoff-shs_top part-check part-check-routed part-check-routed-bad check-scan-part \
 	check-scan-top check-fourstate final-cell-reports flat-timing ir-split
 
 .PHONY: signoff

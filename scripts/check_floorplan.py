@@ -270,7 +270,13 @@ def core_box(layout, settings):
             max(r[1] + r[3] for r in rows), max(r[2] for r in rows) + row_height)
 
 
-def check_utilization(layout, macros, settings, report):
+# A placed design lacks the clock tree and the hold and routing repair, which add about
+# five points, so the settings' tolerance is wide. A routed design carries them all and
+# holds the target within two points.
+ROUTED_UTILIZATION_TOLERANCE = 0.02
+
+
+def check_utilization(layout, macros, settings, report, routed=False):
     core = core_box(layout, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -283,10 +289,12 @@ def check_utilization(layout, macros, settings, report):
         used += master["size"][0] * master["size"][1]
     target = flow_settings.number(settings, "target_utilization")
     tolerance = flow_settings.number(settings, "utilization_tolerance")
+    if routed:
+        tolerance = ROUTED_UTILIZATION_TOLERANCE
     value = used / core_area
     report.result("utilization", abs(value - target) <= tolerance,
                   f"{value:.1%} of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-                  f"(target {target:.0%}, tolerance {tolerance:.0%})")
+                  f"(target {target:.0%}, {'routed' if routed else 'placed'} tolerance {tolerance:.0%})")
 
 
 def pin_side(master):
@@ -575,6 +583,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--limits", help="the level's limits file, for the top routing layer")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: tighter utilization tolerance")
     args = parser.parse_args()
 
     report = Report()
@@ -597,7 +606,7 @@ def main():
         report.result("placed", not unplaced,
                       f"{len(layout['components'])} instances" + (f", {len(unplaced)} unplaced" if unplaced else ""))
         if "target_utilization" in settings:
-            check_utilization(layout, macros, settings, report)
+            check_utilization(layout, macros, settings, report, args.routed)
         if level == "top":
             check_top(layout, macros, settings, report)
         if "sram_master" in settings:
