@@ -231,8 +231,11 @@ The partition alone reads 0.18% on VDD and 0.22% on VSS (1.56 mV, at the even-ro
 SRAM) in its whole sign-off runs, with 13.9 mW at TT on the workload, 11.6 mW of it
 in the SRAMs. Both are estimates, because the SRAM power is.
 
-The tag SRAMs set the top's drop. Each draws 3.8 mW through eight thin M4 pins, and
-the band's straps alone met them at two M5 straps a rail, which read 2.26% in the
+The tag SRAMs set the top's drop. In the sign-off IR analysis each is counted at
+3.8 mW, the 1 mW of the limits plus 2.8 mW that the power analysis reads from the
+SRAM's typical-only view on the workload (the run record "Top closure and the whole
+sign-off runs", section LVS and IR, gives the split). That current enters through
+eight thin M4 pins, and the band's straps alone met them at two M5 straps a rail, which read 2.26% in the
 top's first whole run. Each tag SRAM now has its own M5 straps at 1.08 um, so that
 its current reaches the M6 straps through 14 crossings a rail. The top then reads
 1.82% on VDD and 1.97% on VSS at the tag SRAM of bank 0 way 0, with 106 mW at TT,

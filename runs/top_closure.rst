@@ -21,7 +21,17 @@ The worst static drop of W3 stood on the tag SRAMs, 15.8 mV on VDD against 3.6 m
 at the data SRAMs. Each tag SRAM draws 3.8 mW through eight 0.096 um M4 pins, and the
 band's M5 straps met them twice a rail, so the current ran up to 3 um along the pins
 and through two M5 to M6 vias a rail. An IR estimate of the grid at the pdn stage,
-with the powers that sign-off counts, read 17.1 mV there. A macro grid of M5 straps
+with the powers that sign-off counts, read 17.1 mV there.
+
+The 3.8 mW of a tag SRAM is the power that the sign-off IR analysis of W3 and W7
+gives each 64x28 instance. It is the sum of two parts: 2.8 mW of internal and leakage
+power that the power analysis takes from the SRAM's typical-only view on the
+workload's activity (the same figure as for a 64x256, because the view's power does
+not scale with the array), and the 1 mW that the limits give each 64x28
+(``macro_mw``), which is the specification's assumption. Each data SRAM is counted
+the same way, at 2.8 mW plus 3 mW, 5.8 mW in all, and each partition at 13.9 mW
+(its own two staging SRAMs included). The tag SRAMs' drop is therefore counted with
+about 3.8 times the specification's assumed power, and the figures are estimates. A macro grid of M5 straps
 at 1.08 um over each tag SRAM gives 14 crossings a rail and read 10.8 mV. M6 straps
 over the tags as well read 10.7 mV and were left out.
 
