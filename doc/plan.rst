@@ -340,8 +340,11 @@ Budgets
 =============  ========================================  =========================================
 Budget         Plan                                      Built
 =============  ========================================  =========================================
-cells          partition 25,000 and top 16,000 of its    partition 28,477 and top 18,592 at
-               own, 116,000 in all                       synthesis, 132,500 in all
+cells          estimate: partition 25,000 and top        synthesized: partition 28,477 and top
+               16,000 of its own, 116,000 in all         18,592, 132,500 in all
+               corrected: partition 36,700 and top       routed: partition 36,659 and top 47,413
+               47,400 of its own, 194,000 in all,        of its own, 194,049 in all (fill, decap
+               as routed                                 and taps not counted; layouts of W9, W10)
 SLVT           at most 35% of cells at each level        partition 2.4% and top 10.3%, routed
 setup          placed timing at SS within 5% of the      partition +68.2 ps and top +14.1 ps
                period in the first pass, closed with     routed, in their whole sign-off runs
@@ -358,6 +361,14 @@ stays above the estimate at every size, mostly because it holds about 7,400 flop
 against the planned 5,500, in the input queue (six quads of 280 bits) and in the
 stage registers that carry the 128-bit reference and the fractions down the
 pipeline. Nothing was cut to reach the estimate.
+
+Routing adds more than synthesis did. The partition grows by 8,182 cells, of which
+6,803 are hold buffers, mostly on the scan paths between neighbouring flops, and
+1,193 are setup buffers. The top grows from 18,592 to 47,413 cells of its own: 15,309
+hold buffers, 10,266 setup buffers on the long band wires to the partitions and the
+metadata SRAMs, 1,139 slew buffers and 1,036 port buffers. The corrected planned size
+in the budget table is the routed count, and the kit update's 8% is counted against
+it. Nothing was padded or cut to meet either figure.
 
 RTL freeze
 ----------
