@@ -363,10 +363,9 @@ stage registers that carry the 128-bit reference and the fractions down the
 pipeline. Nothing was cut to reach the estimate.
 
 Routing adds more than synthesis did. The partition grows by 8,182 cells, of which
-6,803 are hold buffers, mostly on the scan paths between neighbouring flops, and
-1,193 are setup buffers. The top grows from 18,592 to 47,413 cells of its own: 15,309
-hold buffers, 10,266 setup buffers on the long band wires to the partitions and the
-metadata SRAMs, 1,139 slew buffers and 1,036 port buffers. The corrected planned size
+6,803 are hold buffers and 1,193 setup buffers, counted by their names in the
+routed DEF. The top grows from 18,592 to 47,413 cells of its own: 15,309
+hold buffers, 10,266 setup buffers, 1,139 slew buffers and 1,036 port buffers. The corrected planned size
 in the budget table is the routed count, and the kit update's 8% is counted against
 it. Nothing was padded or cut to meet either figure.
 
