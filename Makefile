@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include tools/sim_checks.mk
 -include mk/flat.mk
+-include mk/frozen.mk
 -include mk/kit.mk
 -include mk/k1.mk
 -include eco/part/part_eco.mk
