@@ -50,7 +50,7 @@ frozen-commit:
 .PHONY: frozen-check-bad
 frozen-check-bad:
 	@mkdir -p $(BUILD)/checks
-	sed '/shs_part\/final\/shs_part.def$$/ s/^0/1/;t;s/^./0/' $(FROZEN_SUMS) > $(BUILD)/checks/frozen_bad.sha256
+	sed '/shs_part\/final\/shs_part.def$$/ { s/^0/1/; t; s/^./0/; }' $(FROZEN_SUMS) > $(BUILD)/checks/frozen_bad.sha256
 	@if $(MAKE) --no-print-directory frozen-check FROZEN_SUMS=$(BUILD)/checks/frozen_bad.sha256 > $(BUILD)/checks/frozen_bad.txt 2>&1; then \
 	  cat $(BUILD)/checks/frozen_bad.txt; echo "frozen-check-bad: a changed checksum passed"; exit 1; fi
 	@grep -q 'shs_part/final/shs_part.def: FAILED' $(BUILD)/checks/frozen_bad.txt \
