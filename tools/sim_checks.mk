@@ -74,15 +74,16 @@ define scan_sim
 	grep -E '^(gen_scan_shift|chain|SCAN)' $(1)/sim.log || true
 endef
 
+# $(call scan_passed,DIR,CHAIN_COUNT): a clean run that reports every chain
+scan_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(grep '^SCAN' $(1)/sim.log | tail -n 1)" = "SCAN PASS" ] \
+	&& ! grep -q '^ERROR' $(1)/sim.log && [ "$$(grep -c '^chain [0-9]*:' $(1)/sim.log)" = $(2) ]
+
 .PHONY: check-scan-part check-scan-bad
 check-scan-part: $(SCAN_PART_NETLIST)
 	@rm -rf $(CHECKS_BUILD)/scan_part && mkdir -p $(CHECKS_BUILD)/scan_part
 	@$(call scan_sim,$(CHECKS_BUILD)/scan_part,$(SCAN_PART_NETLIST),shs_part,$(SCAN_PART_CHAINS),sclk,tb/models/fakeram7_64x256.sv)
-	@log=$(CHECKS_BUILD)/scan_part/sim.log; \
-	  $(call check_verdict,check-scan-part,[ "$$(cat $(CHECKS_BUILD)/scan_part/status)" = 0 ] \
-	    && [ "$$(grep '^SCAN' $$log | tail -n 1)" = "SCAN PASS" ] && ! grep -q '^ERROR' $$log \
-	    && [ "$$(grep -c '^chain [0-9]*:' $$log)" = $(SCAN_PART_CHAIN_COUNT) ],\
-	    $(SCAN_PART_CHAIN_COUNT) chains of $(SCAN_PART_NETLIST) shift as listed in $$log)
+	@$(call check_verdict,check-scan-part,$(call scan_passed,$(CHECKS_BUILD)/scan_part,$(SCAN_PART_CHAIN_COUNT)),\
+	  $(SCAN_PART_CHAIN_COUNT) chains of $(SCAN_PART_NETLIST) shift as listed in $(CHECKS_BUILD)/scan_part/sim.log)
 
 # Two flops trade places in the list, and exactly those two positions must fail
 check-scan-bad: $(SCAN_PART_NETLIST)
@@ -107,11 +108,8 @@ SCAN_TOP_BAD_CASE := tests/cases/scan_top_chain_swap.txt
 check-scan-top: $(SCAN_TOP_NETLIST)
 	@rm -rf $(CHECKS_BUILD)/scan_top && mkdir -p $(CHECKS_BUILD)/scan_top
 	@$(call scan_sim,$(CHECKS_BUILD)/scan_top,$(SCAN_TOP_NETLIST),shs_top,$(SCAN_TOP_CHAINS),sclk hclk,$(SCAN_TOP_MODELS))
-	@log=$(CHECKS_BUILD)/scan_top/sim.log; \
-	  $(call check_verdict,check-scan-top,[ "$$(cat $(CHECKS_BUILD)/scan_top/status)" = 0 ] \
-	    && [ "$$(grep '^SCAN' $$log | tail -n 1)" = "SCAN PASS" ] && ! grep -q '^ERROR' $$log \
-	    && [ "$$(grep -c '^chain [0-9]*:' $$log)" = $(SCAN_TOP_CHAIN_COUNT) ],\
-	    $(SCAN_TOP_CHAIN_COUNT) chains of $(SCAN_TOP_NETLIST) shift as listed in $$log)
+	@$(call check_verdict,check-scan-top,$(call scan_passed,$(CHECKS_BUILD)/scan_top,$(SCAN_TOP_CHAIN_COUNT)),\
+	  $(SCAN_TOP_CHAIN_COUNT) chains of $(SCAN_TOP_NETLIST) shift as listed in $(CHECKS_BUILD)/scan_top/sim.log)
 
 # The last hclk flop of chain 0 and the first after its lockup latch trade places
 check-scan-top-bad: $(SCAN_TOP_NETLIST)
