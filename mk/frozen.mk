@@ -35,7 +35,8 @@ frozen-record: $(FROZEN_TARGETS)
 	mv $(FROZEN_SUMS).new $(FROZEN_SUMS)
 
 # Both frozen levels rebuilt from the frozen commit's own files in a folder of their
-# own, then checked against the same checksums
+# own, then checked against the same checksums. The flows write under build/, so the
+# copy's build/ is a link to a folder beside it.
 FROZEN_SOURCE := $(BUILD)/frozen/source
 FROZEN_OUTPUT := $(BUILD)/frozen/build
 
@@ -43,7 +44,8 @@ frozen-commit:
 	@test -n "$(FROZEN_COMMIT)" || { echo "frozen-commit: FROZEN_COMMIT is not set"; exit 1; }
 	rm -rf $(FROZEN_SOURCE) && mkdir -p $(FROZEN_SOURCE) $(FROZEN_OUTPUT)
 	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SOURCE)
-	$(MAKE) -C $(FROZEN_SOURCE) --no-print-directory BUILD=$(abspath $(FROZEN_OUTPUT)) $(FROZEN_TARGETS)
+	output="$$(cd $(FROZEN_OUTPUT) && pwd -P)" && test -n "$$output" && ln -s "$$output" $(FROZEN_SOURCE)/build
+	$(MAKE) -C $(FROZEN_SOURCE) --no-print-directory $(FROZEN_TARGETS)
 	$(MAKE) --no-print-directory frozen-check FROZEN_BUILD=$(FROZEN_OUTPUT)
 
 # Bad input: the same checksums with one of the partition DEF's changed must fail
