@@ -318,56 +318,47 @@ of each level's instances at freeze, which leaves 5% for repair. The flow keeps
 every banned class out of the layout by its list of cells not to use, so the
 repair adds SLVT logic cells only.
 
-==============  ====================  ===================  =====================
-Level           Cells                 Banned at freeze     ECO changes
-==============  ====================  ===================  =====================
-partition       36,659 (90f7710)      at most 1,099 (3%)   at most 2,932 (8%)
-top, own cells  18,592 (synthesis)    at most 557 (3%)     at most 1,487 (8%)
-==============  ====================  ===================  =====================
+The frozen databases are those of commit 38359f5, whose flow, RTL and constraints
+have not changed since. ``make frozen`` rebuilds both levels and checks their
+netlists, databases, SPEF, views and GDS against the checksums in
+``runs/frozen.sha256``, and ``make frozen-commit`` does the same from a copy of that
+commit's own files (run Z1, byte for byte). Both passed their whole sign-off runs with
+the outline goals, the partition in W9 and the top in W10. The 8% is counted against
+each level's instances after routing, the SRAMs and partitions included, and fill,
+decap and taps left out.
 
-The routed partition has 2.4% SLVT cells and the routed top 10.3%, and neither has a
-banned instance (``make final-cell-reports``). No database is frozen yet, and the
-timing run with the update's RC scaling has not been made.
+==============  =========================  ===================  ======================
+Level           Instances at freeze        Banned at freeze     ECO changes allowed
+==============  =========================  ===================  ======================
+partition       36,661 (2 SRAMs)           0                    at most 2,932 (8%)
+top             47,425 (8 SRAMs, 4 parts)  0                    at most 3,793 (8%)
+==============  =========================  ===================  ======================
+
+The routed partition has 2.4% SLVT cells and the routed top 10.3%
+(``make final-cell-reports``).
 
 Setup was planned to close with 30 ps of slack left at freeze, so that the added
 wire capacitance can be absorbed. The partition has +68.2 ps, but the top has only
-+14.1 ps, so the update's ECO has to recover setup at the top. Before the ECO the
-routed database is timed once with the update's RC scaling to size that work.
++14.1 ps. Run K1 timed both frozen layouts, extracted again with the updated rules,
+with the updated Liberty before freezing them. The wire capacitance rises by 8.7% in
+the partition and 8.2% at the top. Every path of both levels stays met at SS and FF in
+both modes. The partition's setup falls by 10 ps and the top's by 8 to 13 ps, to
++6.4 ps with the partition's views and +6.9 ps flat, while hold improves by 1 to 2 ps.
+The update does push 22 repeater inputs on long band nets over the kit's 320 ps slew
+limit at SS. A scratch repair of the top with the updated kit, to 10 ps of setup and
+hold and with the slew nets buffered, added 65 cells and resized 33, 0.21% of the top
+against the 4% (half the ECO's 8%) beyond which the top would have been closed again
+first. We therefore froze the top as it stands. The run record "Late kit update on
+the frozen layouts" gives the paths, the classes and the repair counts.
 
-Budgets
--------
-
-=============  ========================================  =========================================
-Budget         Plan                                      Built
-=============  ========================================  =========================================
-cells          estimate: partition 25,000 and top        synthesized: partition 28,477 and top
-               16,000 of its own, 116,000 in all         18,592, 132,500 in all
-               corrected: partition 36,700 and top       routed: partition 36,659 and top 47,413
-               47,400 of its own, 194,000 in all,        of its own, 194,049 in all (fill, decap
-               as routed                                 and taps not counted; layouts of W9, W10)
-SLVT           at most 35% of cells at each level        partition 2.4% and top 10.3%, routed
-setup          placed timing at SS within 5% of the      partition +68.2 ps and top +14.1 ps
-               period in the first pass, closed with     routed, in their whole sign-off runs
-               30 ps left at freeze
-kit update     banned classes under 3% of each level's   0 banned at both levels, routed
-               instances at freeze
-IR             2% top and 1% partition                   partition 0.22% and top 1.97%
-                                                         (estimates)
-=============  ========================================  =========================================
-
-``L0_ENTRIES`` moves the partition's size most (planned 4, accepted 2 to 6). It was
-set to 2 after synthesis run S1, as the value nearest 25,000 cells. The partition
-stays above the estimate at every size, mostly because it holds about 7,400 flops
-against the planned 5,500, in the input queue (six quads of 280 bits) and in the
-stage registers that carry the 128-bit reference and the fractions down the
-pipeline. Nothing was cut to reach the estimate.
-
-Routing adds more than synthesis did. The partition grows by 8,182 cells, of which
-6,803 are hold buffers and 1,193 setup buffers, counted by their names in the
-routed DEF. The top grows from 18,592 to 47,413 cells of its own: 15,309
-hold buffers, 10,266 setup buffers, 1,139 slew buffers and 1,036 port buffers. The corrected planned size
-in the budget table is the routed count, and the kit update's 8% is counted against
-it. Nothing was padded or cut to meet either figure.
+The update raises power with the wire capacitance, and the top's VSS drop stood at
+1.97% of its 2% share. Scaled by the power ratio of K1, it reads 1.998%, and 2.003%
+if every current grew with the cells' power alone. Neither is an IR analysis, and the
+worst spot is a tag SRAM whose power the update does not change. A sign-off power and
+IR run (run K2) on the first ECO database of the top, extracted with the updated rules,
+read 1.970% there, the same 13.79 mV as W10. That run counted the partitions at no
+power, and in W10 they move the worst drop by less than 0.001 points. The grid was
+therefore left as it is.
 
 RTL freeze
 ----------
