@@ -90,10 +90,10 @@ Plan review
      - Banned classes under 3% of each level at freeze, and the frozen database
        timed once with the update's RC scaling.
      - cell report by threshold voltage at freeze, timing run with the scaled RC
-     - open. The routed partition has 2.4% SLVT and the routed top (T15,
-       c4a4c70) 10.3%, and neither has a banned instance (final cell reports).
-       The RTL is frozen at 0610e84. The timing run with the scaled RC is not
-       run yet.
+     - pass. The frozen partition has 2.4% SLVT and the frozen top 10.3%, and
+       neither has a banned instance (final cell reports, W9, W10). Run K1 timed
+       both frozen layouts with the updated extraction and Liberty: all paths met,
+       top setup +6.4 ps at SS.
    * - R6
      - ``hrst_n`` just before a register write's request rises lets the ``sclk``
        side write a torn value, and a toggle handshake can make a phantom
@@ -261,6 +261,66 @@ Second review
        request until it has seen it low.
      - ``reset_sclk``, ``reset_both``
      - fixed, and both runs pass at e319900
+
+Freeze
+------
+
+Freezing the layouts raised five more cases. Each changed the plan or a check, and
+the runs named are in the table of runs and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 16 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Z1
+     - The top reaches freeze with +14.1 ps of setup at SS, under the 30 ps that
+       the plan keeps for the kit update, so its ECO might need more than the 8%
+       it may change.
+     - medium
+     - The update is timed on the frozen layouts before freezing them. The top is
+       closed again first only if its repair would take more than half of the 8%.
+     - run K1 (timing and a scratch repair with the updated kit)
+     - pass. All paths met with the update, top +6.4 ps at SS, estimated repair
+       0.21% of the top. Frozen as it stands at 38359f5.
+   * - Z2
+     - The plan's sizes (25,000 cells a partition, 16,000 of the top's own) are far
+       under the routed counts (36,659 and 47,413), and the ECO's 8% would be
+       counted against the wrong base.
+     - medium
+     - The budget table gives the routed counts as the corrected planned size, and
+       the 8% is counted against each level's routed instances with its macros.
+     - routed DEFs of W9 and W10, the ECO's goal in its sign-off configuration
+     - pass. Partition 36,661 instances (2,932 may change), top 47,425 (3,793).
+   * - Z3
+     - The floorplan check's tolerance of five points suits a placed partition, but
+       passes a routed one that is up to five points off its 54%.
+     - low
+     - The routed partition is held within two points.
+     - ``make part-check-routed`` and its bad input (58.7%, fails)
+     - pass, 54.0% on the frozen partition
+   * - Z4
+     - The top's VSS drop of 1.97% leaves 0.03 points for the update's added wire
+       capacitance and the ECO's cells.
+     - medium
+     - None needed. The worst drop sits at a tag SRAM, whose power the update does
+       not change.
+     - run K1 (power scaled, 1.998%), run K2 (sign-off IR on the first ECO top),
+       the ECO's whole sign-off run
+     - pass in K2 (1.970%, estimate). The ECO's whole run measures it again.
+   * - Z5
+     - The ECO must start from a database that make rebuilds exactly, but the
+       top's GDS carried the time of each build.
+     - low
+     - The GDS is written without timestamps, and ``runs/frozen.sha256`` holds the
+       checksums of the frozen files.
+     - ``make frozen``, ``make frozen-commit`` and ``make frozen-check-bad``
+     - pass, 16 of 16 files byte for byte in run Z1
 
 Other points
 ------------

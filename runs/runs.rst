@@ -41,3 +41,5 @@ Records
 * `Partition sign-off runs <part_signoff.rst>`_ (runs W1, W2)
 * `Top to GDS and its sign-off runs <top_route.rst>`_ (runs T10 to T12, W3, W4)
 * `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W8, F1, F2)
+* `Late kit update on the frozen layouts <kit_update_k1.rst>`_ (run K1)
+* `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2)
