@@ -6,8 +6,8 @@ top of W7, extracts them again with the updated kit's rules and times them with 
 Liberty at SS and FF, in func and shift. The partition is timed alone, the top flat
 with its four partitions, and the top with partition views rebuilt from the frozen
 partition with the updated kit and parasitics. ``make k1`` reproduces the run
-(``mk/k1.mk``, run at commit 7a6fe96 with the kit of ``make kit-update``). It checks the frozen databases against their checksums first and
-never rebuilds them. Flat timing is the project's own (``scripts/flat_timing.tcl`` in
+(``mk/k1.mk``, run at commit 7a6fe96 with the kit of ``make kit-update``). It checks
+the frozen databases against their checksums first and never rebuilds them. Flat timing is the project's own (``scripts/flat_timing.tcl`` in
 the timer), and every other session ran in the router.
 
 The update leaves every path of both levels met, so the top is frozen as it stands
