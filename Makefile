@@ -108,10 +108,15 @@ SIGNOFF_INPUTS_shs_part ?= $(PART_NETLIST) $(BUILD)/shs_part/final/shs_part.def 
 SIGNOFF_INPUTS_shs_top ?= $(TOP_NETLIST) $(BUILD)/shs_top/final/shs_top.def $(BUILD)/shs_top/final/shs_top.gds \
 	$(BUILD)/shs_part/views/shs_part.lef $(BUILD)/shs_part/views/shs_part_ss.lib
 
+SIGNOFF_INPUTS_shs_part_eco ?= $(PART_NETLIST) $(BUILD)/shs_part_eco/final/shs_part.def \
+	$(BUILD)/shs_part_eco/final/shs_part.gds
+SIGNOFF_INPUTS_shs_top_eco ?= $(TOP_NETLIST) $(BUILD)/shs_top_eco/final/shs_top.def $(BUILD)/shs_top_eco/final/shs_top.gds \
+	$(BUILD)/shs_part_eco/views/shs_part.lef $(BUILD)/shs_part_eco/views/shs_part_ss.lib
+
 WHOLE_SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-shs_part signoff-shs_top
-signoff-shs_part signoff-shs_top: signoff-%: $$(SIGNOFF_INPUTS_$$*)
+.PHONY: signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco
+signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco: signoff-%: $$(SIGNOFF_INPUTS_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES)
 
 # SLVT share (at most 35%) and the cells the kit update would ban (under 3%) in the
@@ -140,17 +145,31 @@ part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
 	  [ "$$failed" = utilization ] || { echo "part-check-routed-bad: failed '$$failed', expected utilization"; exit 1; }; \
 	  echo "part-check-routed-bad: the shrunk core failed on utilization as expected"
 
-# make signoff: every level rebuilt to GDS from the committed files, the whole
-# sign-off run of each, and the own checks on the final layouts and netlists. Each
-# step runs in its own make run and log; a failed step does not stop the others,
-# and the target fails when any step failed.
-SIGNOFF_STEPS := signoff-shs_part top-flow signoff-shs_top part-check part-check-routed part-check-routed-bad check-scan-part \
-	check-scan-top check-fourstate final-cell-reports flat-timing ir-split
+# make signoff: both frozen levels rebuilt to GDS from the committed files and held
+# to their checksums, the kit update, both ECO levels, the four whole sign-off runs
+# and every own check. The builds run first, one step after another. Then the whole
+# runs go one at a time in one lane while the own checks run in a second lane beside
+# it, and the checks that read the whole runs' reports come last. Each step runs in
+# its own make run and log; a failed step does not stop the others, and the target
+# fails when any step failed.
+SIGNOFF_BUILDS := frozen kit-update part-eco part-eco-views top-eco-final
+SIGNOFF_RUNS := signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco
+SIGNOFF_CHECKS := top-flow frozen-check-bad part-check part-check-routed part-check-routed-bad \
+	check-scan-part check-scan-top check-fourstate final-cell-reports flat-timing \
+	kit-check kit-check-part kit-check-bad part-eco-swap-bad top-eco-bad \
+	eco-spef-scale eco-flat-timing eco-check-scan-part eco-check-scan-top eco-cell-reports \
+	eco-count eco-unmoved eco-checks-bad pin-order-check pin-order-check-bad handoff
+SIGNOFF_LAST := ir-split eco-ir-split
+SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_LAST)
+
+signoff_lane = for step in $(1); do $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps; done
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
-	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps; done
+	@$(call signoff_lane,$(SIGNOFF_BUILDS))
+	@( $(call signoff_lane,$(SIGNOFF_RUNS)) ) & ( $(call signoff_lane,$(SIGNOFF_CHECKS)) ) & wait
+	@$(call signoff_lane,$(SIGNOFF_LAST))
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed; logs in $(BUILD)/steps"; \
