@@ -45,18 +45,21 @@ $(TOP_ECO_FINAL)/shs_top.odb $(TOP_ECO_FINAL)/shs_top.v $(foreach corner,ss tt f
 	$(TOP_ECO_FINAL)/shs_top.def ;
 
 # GDS, with the partition's ECO layout merged in
-# The LEF paths are absolute, since the reader takes relative ones from the DEF's folder.
-TOP_ECO_LEFS := $(TOP_ECO_KIT)/lef/asap7_tech_1x_201209.lef \
-	$(foreach flavor,R L SL,$(TOP_ECO_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-	$(TOP_ECO_KIT)/lef/fakeram7_64x256.lef $(TOP_ECO_KIT)/lef/fakeram7_64x28.lef $(TOP_ECO_PART_VIEWS)/shs_part.lef
-TOP_ECO_GDS_CELLS := $(foreach flavor,R L SL,$(TOP_ECO_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+# The update changes no LEF and no cell GDS, so the GDS is streamed from the installed
+# platform's files with relative paths, exactly as the frozen top's is. Streamed from
+# the kit copy with absolute paths, the mirrored P0 came out one partition height too
+# high (sign-off LVS of the first whole ECO run).
+TOP_ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(TOP_ECO_PART_VIEWS)/shs_part.lef
+TOP_ECO_GDS_CELLS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(eval $(call signature,$(TOP_ECO_BUILD)/sig/stream,$(TOP_ECO_FINAL)/shs_top.def $(TOP_ECO_PART_GDS) \
 	$(TOP_ECO_PART_VIEWS)/shs_part.lef $(TOP_ECO_KIT_INPUTS) flow/top/stream.py eco/top/top_eco.mk,))
 $(TOP_ECO_FINAL)/shs_top.gds: $(TOP_ECO_BUILD)/sig/stream
 	@mkdir -p $(TOP_ECO_BUILD)/logs
-	$(KLAYOUT_PYTHON) flow/top/stream.py --def $(TOP_ECO_FINAL)/shs_top.def --tech $(abspath $(TOP_ECO_KIT))/KLayout/asap7.lyt \
-	  $(foreach lef,$(TOP_ECO_LEFS),--lef $(abspath $(lef))) $(foreach gds,$(TOP_ECO_GDS_CELLS),--cells $(abspath $(gds))) \
+	$(KLAYOUT_PYTHON) flow/top/stream.py --def $(TOP_ECO_FINAL)/shs_top.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TOP_ECO_LEFS),--lef $(lef)) $(foreach gds,$(TOP_ECO_GDS_CELLS),--cells $(gds)) \
 	  --block shs_part=$(TOP_ECO_PART_GDS) --black-box 'fakeram7_.*' --out $@ > $(TOP_ECO_BUILD)/logs/stream.log 2>&1 \
 	  || { cat $(TOP_ECO_BUILD)/logs/stream.log; exit 1; }
 	@tail -n 1 $(TOP_ECO_BUILD)/logs/stream.log
