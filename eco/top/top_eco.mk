@@ -73,3 +73,16 @@ top-eco-bad: $(TOP_ECO_START) $(TOP_ECO_BANNED) eco/top/banned.tcl eco/top/swap_
 
 top-eco: $(TOP_ECO_FINAL)/shs_top.def
 top-eco-final: $(TOP_ECO_FINAL)/shs_top.gds
+
+# Picture of the routed ECO top, drawn as the frozen top's is, and the small copy that
+# the README shows
+.PHONY: top-eco-picture
+top-eco-picture: $(TOP_ECO_BUILD)/shs_top_eco_route.png
+	convert $< -resize 640x doc/images/shs_top_eco_routed.png
+
+$(TOP_ECO_BUILD)/shs_top_eco_route.png: $(TOP_ECO_FINAL)/shs_top.def $(TOP_FLOW)/images.tcl
+	@mkdir -p $(TOP_ECO_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen $(top_env) IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) \
+	  taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -exit $(TOP_FLOW)/images.tcl > $(TOP_ECO_BUILD)/logs/images_route.log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO_BUILD)/logs/images_route.log; exit 1; }
+	@test -s $@
