@@ -1,22 +1,102 @@
 Integration notes
 =================
 
-The sampler goes into the texture processor as one hard block, ``shs_top``, with
-its four partitions placed inside it. The L1 texture cache's tag array sits in the
-block's notch, and the block's L1 and L2 ports face that array across the notch
-edge. The outline, pin edges and power layers are given in the *Floorplan and
-clocking plan*, and the ports and the partners' rules in the *Interface of the
-shadow sampler*.
+The sampler goes into the texture processor as one hard block, ``shs_top``, built
+on ASAP7 for 1.0 GHz. It holds four copies of one hardened partition, ``shs_part``,
+and between them a band with the top's own logic and its eight metadata SRAMs. The
+L1 texture cache's tag array sits in the block's notch, and the block's L1 and L2
+ports face that array across the notch's south edge. The *Floorplan and clocking
+plan* derives the outline, pins and grid, and the *Interface of the shadow
+sampler* gives the ports and the partners' rules.
 
-Hand-off
---------
+Outline
+-------
 
-Each level is handed off as GDS, LEF, Liberty timing views, a netlist, SPEF and
-SDC, for the frozen database and for the ECO, with its pin order and port budgets.
-The flow builds the partition's GDS, LEF, netlist, SPEF and per-corner timing
-views from its routed layout (from commit 0d05b2d on). The top is built through
-global routing only, no database is frozen, and the design is not signed off. The
-status of each check is kept in the *Design review*.
+The block is an L in a bounding box of 498.15 x 349.65 um. Its die and its core
+are both that box, 174,178 um2. The notch is the northeast quarter of the box
+(25.0% of its area), and the tag array is placed there.
+
+=============  ==========================================================  ==========
+Region         Corners (um)                                                Area (um2)
+=============  ==========================================================  ==========
+L outline      (0, 0), (498.15, 0), (498.15, 216.54), (171.072, 216.54),   130,641
+               (171.072, 349.65), (0, 349.65)
+notch          (171.072, 216.54) to (498.15, 349.65)                       43,537
+bounding box   (0, 0) to (498.15, 349.65)                                  174,178
+=============  ==========================================================  ==========
+
+Each partition has a die of 156.006 x 106.65 um. P1 to P3 stand in a row along the
+south edge, and P0 stands above the band at the west end, mirrored about the x
+axis, so that all four face the band with their pin edges. The partitions route
+signals on M1 to M6 and the top on M2 to M7, so the top crosses a partition only
+on M7. M8 and M9 carry the top's power mesh alone.
+
+The abstract LEF gives the bounding box as its ``SIZE``, because LEF has no other
+outline. Its obstructions on every layer are cut to the two rectangles of the L,
+(0, 0) to (498.15, 216.54) and (0, 216.54) to (171.072, 349.65), so the notch is
+left free. The kit's technology LEF defines no ``OVERLAP`` layer, so the LEF cannot
+describe the L with an overlap shape. A placer that checks only ``SIZE`` will see
+the tag array as overlapping the block, and the chip floorplan must allow that
+overlap in the notch.
+
+Pins and budgets
+----------------
+
+The top's 1,374 signal pins lie on three edges, on every other routing track.
+Places are in um from the outline's origin.
+
+===========  ======  ======  =========================  ==================================
+Edge         Pins    Layers  Along the edge             Ports
+===========  ======  ======  =========================  ==================================
+west         257     M4, M6  y = 113.0 to 236.7         ``qreq_`` (255), ``sclk``,
+                                                        ``srst_n``
+notch south  862     M5, M7  x = 172.2 to 496.9         ``l1_`` (563) in the west part,
+                                                        ``l2_`` (299) in the east part
+south        255     M5, M7  x = 162.1 to 497.5         ``ahb_`` (86), ``hclk``,
+                                                        ``hrst_n``, ``qres_`` (78),
+                                                        ``scan_en``, ``scan_in`` and
+                                                        ``scan_out`` (88)
+===========  ======  ======  =========================  ==================================
+
+On the south edge the AHB pins, ``hclk`` and ``hrst_n`` stand at the mouth of the
+channel between P1 and P2 (x = 162.1 to 167.3 um), and the ``qres_`` pins at the
+mouth of the channel between P2 and P3 (x = 328.1 to 333.9 um). The scan pins are
+spread along the whole edge.
+
+Each budget is a share of its clock's period and counts from the mean clock arrival
+at the block's port registers, so the block's insertion delay does not use it up.
+The minimum delay is 0 for every port.
+
+======================================  =====  ========  =====  ==========  ===========
+Ports                                   Clock  In / out  Share  func (ps)   shift (ps)
+======================================  =====  ========  =====  ==========  ===========
+``qreq_``                               sclk   254 / 1   40%    400         4,000
+``qres_``                               sclk   1 / 77    50%    500         5,000
+``ahb_``                                hclk   52 / 34   45%    900         4,500
+``l1_``                                 sclk   522 / 41  35%    350         3,500
+``l2_``                                 sclk   260 / 39  50%    500         5,000
+``scan_en``, ``scan_in[43:1]``,         sclk   44 / 44   40%    400         4,000
+``scan_out``
+``scan_in[0]``                          hclk   1 / 0     40%    800         4,000
+======================================  =====  ========  =====  ==========  ===========
+
+``srst_n`` and ``hrst_n`` have no clocked budget. In both modes each is bounded to
+1,000 ps from the pin to the first stage of its synchronizer, and neither has a
+hold check.
+
+The partition's 1,267 signal pins lie on M5 along its north edge, which faces the
+band, and its supply pins are M6 straps. Every partition port has 50% of the
+``sclk`` period in both directions, except ``srst_n`` with 25%. The order of its
+groups along the edge is given in the *Floorplan and clocking plan*, section
+Partition.
+
+The tables in ``doc/pins/`` list every pin with its edge, order, layer and place
+(``shs_top_pins.rst`` and ``.csv``, ``shs_part_pins.rst`` and ``.csv``), and every
+port group's budget in each mode (``shs_top_budgets.csv``,
+``shs_part_budgets.csv``). ``make pin-order`` writes the pin tables from the final
+DEF of each frozen level, and ``make port-budgets`` writes the budgets from the
+constraints as resolved on the same databases. The ECO must not move a pin, and
+``make pin-order-check`` holds both ECO DEFs to the committed tables.
 
 Clocks and resets
 -----------------
@@ -31,12 +111,183 @@ that no return arrives for a request made before the reset. A reset of ``hclk``
 alone leaves traffic and configuration running. The exact port edges around each
 reset are in the specification's section Resets.
 
-Power
+Modes
 -----
 
-The block's top routes signals up to M7. M8 and M9 carry its power mesh, and the
-chip's grid connects to them. The block's static IR limit of 3% per rail assumes an
-ideal supply at its M8 and M9 pins.
+The block has two modes, and ``scan_en`` selects between them. It drives the scan
+multiplexers and the test enable of every clock gate, so that gated flops shift.
+The block has no other test control and no separate test-mode pin.
+
+=====  ===========  ========  ========  ================================
+Mode   ``scan_en``  sclk      hclk      Relation of the clocks
+=====  ===========  ========  ========  ================================
+func   0            1.0 GHz   500 MHz   asynchronous
+shift  1            100 MHz   100 MHz   one source, in phase
+=====  ===========  ========  ========  ================================
+
+Each level's constraints cover both modes in one SDC, which picks the mode from
+the variable ``SIGNOFF_MODE`` (``func`` when it is unset) and sets ``scan_en`` by
+case analysis. For the top this is ``constraints/shs_top.sdc``. The hand-off
+writes one resolved SDC per mode (``shs_top_func.sdc`` and ``shs_top_shift.sdc``),
+in which the port budgets already count from the mean arrival on the built clock
+tree. Capture is not constrained as a mode of its own.
+
+Scan chains and shift
+---------------------
+
+Scan is full. Every chain is reached through ``scan_in[43:0]`` and
+``scan_out[43:0]`` on the south edge, and all of them shift with ``scan_en``. The
+chain lengths are those of the floorplan checks of the placed levels.
+
+====================  ========================  ===========  ==================
+``scan_in`` bits      Chains                    Flops        Clock at the input
+====================  ========================  ===========  ==================
+11:0                  top, 12                   614 or 615   ``hclk`` on bit 0,
+                                                             ``sclk`` elsewhere
+12 + 8p to 19 + 8p    partition ``p``, 8 each   927 or 928   ``sclk``
+====================  ========================  ===========  ==================
+
+``scan_out`` uses the same bits. Chain 0 of the top starts on the AHB slave's
+``hclk`` flops and moves to ``sclk`` flops through a lockup latch, which is the
+only place where a chain changes clock. The tester shifts at 100 MHz with both
+clocks from one source in phase, and the shift constraints time that hop.
+
+``make check-scan-top`` and ``make check-scan-part`` simulate every chain of each
+level's placed netlist at 100 MHz against its chain list. ``make
+eco-check-scan-top`` and ``make eco-check-scan-part`` do the same on the routed ECO
+netlists, whose chains the ECO keeps as they were stitched.
+
+Supply and IR drop
+------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid ends in a mesh
+of 1.6 um straps at a 10.8 um pitch on M8 and M9, and the chip's grid connects to
+these M8 and M9 pins. The static IR limit of 3% of the supply per rail assumes an
+ideal supply there.
+
+Inside the block, each partition's supply pins are its M6 straps, 0.288 um wide at
+a 4.32 um pitch, and the top's M7 straps cross them. The strap pattern is symmetric
+about the partition's centre line, so the mirrored P0 is met the same way. A
+partition cell sees the top's drop at its strap plus the partition's own, so the
+3% is shared out as 2% for the top and 1% inside a partition.
+
+=================  =====  ==============  ==================================
+Level              Share  VDD / VSS       Run
+=================  =====  ==============  ==================================
+partition, frozen  1%     0.18% / 0.22%   W9
+top, frozen        2%     1.82% / 1.97%   W10
+sum, frozen        3%     2.01% / 2.19%   ``make ir-split`` on W9 and W10
+partition, ECO     1%     0.18% / 0.22%   W12
+top, ECO           2%     ECO_TOP_IR      W13
+=================  =====  ==============  ==================================
+
+In W10 the top's worst drop lies at the tag SRAM of bank 0 way 0. All of these
+figures are estimates, because the SRAM power is (see the last section).
+
+Views and how to build them
+---------------------------
+
+``make handoff`` builds four folders under ``build/handoff/``: ``frozen/shs_part``,
+``frozen/shs_top``, ``eco/shs_part`` and ``eco/shs_top``. The frozen folders are
+made with the installed kit and the ECO folders with the updated one. Each holds
+the files below, named after its level.
+
+=====================  ==========================================  ===========================================
+View                   Files                                       Notes
+=====================  ==========================================  ===========================================
+layout                 ``.gds``                                    as the flow wrote it
+abstract               ``.lef``                                    written in the SS session
+timing models          ``_ss.lib``, ``_tt.lib``, ``_ff.lib``       one session per corner, with only that
+                                                                   corner's libraries loaded
+netlist                ``.v``                                      the routed netlist
+parasitics             ``_ss.spef``, ``_tt.spef``, ``_ff.spef``    equal, because ASAP7 has one set of
+                                                                   extraction rules
+constraints            ``_func.sdc``, ``_shift.sdc``               resolved on the final database
+pins and budgets       ``_pins.csv``, ``_pins.rst``,               from the final DEF and the resolved
+                       ``_budgets.csv``                            constraints
+checksums              ``manifest.txt``                            SHA-256 of every file, with the database
+                                                                   and kit it came from
+=====================  ==========================================  ===========================================
+
+The top's models are written with the partition's views of the same configuration.
+The hand-off never starts a layout run. It hashes the databases that it reads,
+stops when one is missing, and rebuilds a view only when the content of its inputs
+changes.
+
+The frozen databases are those of commit 38359f5. ``make frozen`` rebuilds both
+levels from the checkout and checks their netlists, databases, SPEF, views and GDS
+against the 16 checksums in ``runs/frozen.sha256``. Run Z1 rebuilt all 16 files
+byte for byte from that commit's own files (``make frozen-commit
+FROZEN_COMMIT=38359f5``). The ECO databases are built by ``make kit-update``
+followed by ``make part-eco part-eco-views top-eco-final``.
+
+The views have two limits that the chip's timing must allow for:
+
+* The timing models leave out the path exceptions that name an end point (``-to``),
+  which at the top are the bounds on the crossing between ``hclk`` and ``sclk``.
+  Across that crossing a model can therefore be tighter than the block.
+* The models of both levels are written without the constraints' driving cell on
+  the inputs, so that the driver is not counted into every arc. The chip's
+  constraints must give the drive at each input.
+
+What the ECO changed
+--------------------
+
+After the freeze, the late kit update banned 72 SLVT cells (26 flops, 6 latches,
+10 clock gates and 30 xp33 cells) and raised unit wire capacitance by 10% on M1 to
+M4 and 6% on M5 to M7. On the frozen layouts that is 8.7% more wire capacitance in
+the partition and 8.2% at the top (run K1). The ECO is a script on each frozen
+database. It swaps banned cells for their LVT twins, repairs slew, setup and hold
+on the updated kit's extraction, legalizes with every other cell locked and routes
+incrementally. No port, pin, macro or outline moves.
+
+Neither frozen level held a banned instance, so nothing was swapped. The partition
+needed no repair, and its ECO changes no instance and reroutes no net. The ECO's
+refill names its fill cells ``ECO_FILLER_``, so the partition's DEF differs from
+the frozen one only in the names of the fill. At the top, the 22 band nets that the
+update pushed over the kit's 320 ps slew limit got a stronger driver (21 nets), or
+two buffers and one resized cell (the last net). Two hold buffers and a setup repair
+of 9 resized cells, 6 of them by a threshold-voltage swap, make up the rest, and
+legalization moved 5 cells.
+
+=====================  =================  =================  =================  ======================
+Figure                 Partition, frozen  Partition, ECO     Top, frozen        Top, ECO
+                       (W9)               (W12)              (W10)              (W13)
+=====================  =================  =================  =================  ======================
+instances              36,661             36,661             47,425             47,429
+added                                     0                                     4
+resized                                   0                                     31 (6 Vt swaps)
+moved                                     0                                     5
+nets rerouted                             0                                     119
+changed (limit 8%)                        0%                                    0.07%
+banned instances       0                  0                  0                  0
+SLVT share             2.4%               2.4%               10.3%              10.3%
+setup at SS            +68.2 ps           +64.0 ps           +14.1 ps           ECO_TOP_SETUP
+hold at FF             +14.8 ps           +15.7 ps           +15.9 ps           ECO_TOP_HOLD
+IR drop, worst rail    0.22%              0.22%              1.97%              ECO_TOP_IR
+=====================  =================  =================  =================  ======================
+
+The nets rerouted are sign-off's count. The partition's power at TT on the workload
+rose from 13.92 mW to 13.94 mW.
+
+What is open or rests on estimates
+----------------------------------
+
+* The SRAM views are typical-only models, so every SRAM path is an estimate. Each
+  SRAM's power is counted as the view's internal and leakage power on the workload
+  plus the macro power of the limits (3 mW for each 64x256 and 1 mW for each
+  64x28), so every power and IR figure is an estimate too.
+* The band overflow of the *Design review*, row R2, stays open. The top's final
+  layout has 160 tracks of overflow at global route, and detailed routing is
+  clean.
+* The sign-off DRC of the top checks 350 of its 1,750 windows (run W7), so four
+  fifths of the top have had no sign-off DRC.
+* The top's LEF is its bounding box with obstructions cut to the L, and no
+  ``OVERLAP`` shape.
+* The timing models leave out the crossing exceptions, as described above.
+* The 22 band nets that the update pushed over the slew limit were repaired in the
+  ECO, 21 by a stronger driver and the last by two buffers.
+* No run has read the top's LEF or timing models back yet.
 
 Software
 --------
