@@ -116,8 +116,10 @@ SIGNOFF_INPUTS_shs_top_eco ?= $(TOP_NETLIST) $(BUILD)/shs_top_eco/final/shs_top.
 WHOLE_SIGNOFF_CORES ?= 8
 
 .PHONY: signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco: signoff-%: $$(SIGNOFF_INPUTS_$$*)
-	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS)
 
 # SLVT share (at most 35%) and the cells the kit update would ban (under 3%) in the
 # final netlist of each level
@@ -147,28 +149,37 @@ part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
 
 # make signoff: both frozen levels rebuilt to GDS from the committed files and held
 # to their checksums, the kit update, both ECO levels, the four whole sign-off runs
-# and every own check. The builds run first, one step after another. Then the whole
-# runs go one at a time in one lane while the own checks run in a second lane beside
-# it, and the checks that read the whole runs' reports come last. Each step runs in
-# its own make run and log; a failed step does not stop the others, and the target
-# fails when any step failed.
+# and every own check. The builds run first, one step after another. Then three lanes
+# run side by side: the partition's two whole runs, the top's two, and the own checks.
+# The top's ECO run waits for the partition's ECO run, whose report it reads. The
+# lanes start half a minute apart, so that their make runs do not check the same
+# content signatures at the same moment. The checks that read the whole runs' reports
+# come last. Each step runs in its own make run and log; a failed step does not stop
+# the others, and the target fails when any step failed. SIGNOFF_RUN_FLAGS=--release makes the four whole runs release runs.
 SIGNOFF_BUILDS := frozen kit-update part-eco part-eco-views top-eco-final
-SIGNOFF_RUNS := signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco
+SIGNOFF_PART_RUNS := signoff-shs_part signoff-shs_part_eco
+SIGNOFF_TOP_RUNS := signoff-shs_top signoff-shs_top_eco
 SIGNOFF_CHECKS := top-flow frozen-check-bad part-check part-check-routed part-check-routed-bad \
 	check-scan-part check-scan-top check-fourstate final-cell-reports flat-timing \
 	kit-check kit-check-part kit-check-bad part-eco-swap-bad top-eco-bad \
 	eco-spef-scale eco-flat-timing eco-check-scan-part eco-check-scan-top eco-cell-reports \
 	eco-count eco-unmoved eco-checks-bad pin-order-check pin-order-check-bad handoff
 SIGNOFF_LAST := ir-split eco-ir-split
-SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_LAST)
+SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_PART_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_LAST)
+WHOLE_SIGNOFF_CORES_LANE ?= 6
 
-signoff_lane = for step in $(1); do $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps; done
+signoff_lane = for step in $(1); do \
+	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
+signoff_wait = until [ -e $(BUILD)/steps/$(1).status ]; do sleep 20; done
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
-	@( $(call signoff_lane,$(SIGNOFF_RUNS)) ) & ( $(call signoff_lane,$(SIGNOFF_CHECKS)) ) & wait
+	@( $(call signoff_lane,$(SIGNOFF_PART_RUNS)) ) & \
+	  ( sleep 30; $(call signoff_lane,signoff-shs_top); $(call signoff_wait,signoff-shs_part_eco); \
+	    $(call signoff_lane,signoff-shs_top_eco) ) & \
+	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_CHECKS)) ) & wait
 	@$(call signoff_lane,$(SIGNOFF_LAST))
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
