@@ -14,6 +14,22 @@ shs_part,setup_slack_ns,0.068215
 shs_part,synth_cells,28477
 shs_part,timed_endpoints,31126
 shs_part,wire_length_um,267139
+shs_part_eco,bench_hit_latency_cycles,13
+shs_part_eco,bench_miss_added_cycles,6
+shs_part_eco,bench_quads_per_1000_cycles,1000
+shs_part_eco,cell_area_um2,5514.61
+shs_part_eco,core_area_um2,16075.4
+shs_part_eco,die_area_um2,16638
+shs_part_eco,eco_changed_cells,0
+shs_part_eco,excepted_endpoints,0
+shs_part_eco,exceptions,1
+shs_part_eco,hold_slack_ns,0.01566
+shs_part_eco,period_ns,1
+shs_part_eco,power_mw,13.9431
+shs_part_eco,setup_slack_ns,0.063969
+shs_part_eco,synth_cells,28477
+shs_part_eco,timed_endpoints,31126
+shs_part_eco,wire_length_um,267139
 shs_top,bench_hit_latency_cycles,13
 shs_top,bench_miss_added_cycles,6
 shs_top,bench_quads_per_1000_cycles,1000
@@ -30,3 +46,20 @@ shs_top,setup_slack_ns,0.014139
 shs_top,synth_cells,18736
 shs_top,timed_endpoints,41354
 shs_top,wire_length_um,1.19847e+06
+shs_top_eco,bench_hit_latency_cycles,13
+shs_top_eco,bench_miss_added_cycles,6
+shs_top_eco,bench_quads_per_1000_cycles,1000
+shs_top_eco,cell_area_um2,6665.82
+shs_top_eco,core_area_um2,174178
+shs_top_eco,die_area_um2,174178
+shs_top_eco,eco_changed_cells,35
+shs_top_eco,excepted_endpoints,920
+shs_top_eco,exceptions,7
+shs_top_eco,hold_slack_ns,0.017929
+shs_top_eco,max_delays_ns,1
+shs_top_eco,period_ns,1
+shs_top_eco,power_mw,106.792
+shs_top_eco,setup_slack_ns,0.013831
+shs_top_eco,synth_cells,18736
+shs_top_eco,timed_endpoints,41354
+shs_top_eco,wire_length_um,1.19724e+06
