@@ -178,7 +178,8 @@ partition, frozen  1%     0.18% / 0.22%   W9
 top, frozen        2%     1.82% / 1.97%   W10
 sum, frozen        3%     2.01% / 2.19%   ``make ir-split`` on W9 and W10
 partition, ECO     1%     0.18% / 0.22%   W12
-top, ECO           2%     ECO_TOP_IR      W13
+sum, ECO           3%     2.01% / 2.19%   ``make eco-ir-split`` on W12 and W13
+top, ECO           2%     1.82% / 1.97%   W13
 =================  =====  ==============  ==================================
 
 In W10 the top's worst drop lies at the tag SRAM of bank 0 way 0. All of these
@@ -262,13 +263,14 @@ nets rerouted                             0                                     
 changed (limit 8%)                        0%                                    0.07%
 banned instances       0                  0                  0                  0
 SLVT share             2.4%               2.4%               10.3%              10.3%
-setup at SS            +68.2 ps           +64.0 ps           +14.1 ps           ECO_TOP_SETUP
-hold at FF             +14.8 ps           +15.7 ps           +15.9 ps           ECO_TOP_HOLD
-IR drop, worst rail    0.22%              0.22%              1.97%              ECO_TOP_IR
+setup at SS            +68.2 ps           +64.0 ps           +14.1 ps           +13.8 ps
+hold at FF             +14.8 ps           +15.7 ps           +15.9 ps           +17.9 ps
+IR drop, worst rail    0.22%              0.22%              1.97%              1.97%
 =====================  =================  =================  =================  ======================
 
 The nets rerouted are sign-off's count. The partition's power at TT on the workload
-rose from 13.92 mW to 13.94 mW.
+rose from 13.92 mW to 13.94 mW, and the top's with its partitions from 106.3 mW to
+106.8 mW. The top's worst drop stays at the same tag SRAM, at 13.79 mV.
 
 What is open or rests on estimates
 ----------------------------------

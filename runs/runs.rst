@@ -22,11 +22,16 @@ T12    top      e81a565   GDS             +52.9       0         +19.1 FF   105 t
 T13    top      c03cb62   GDS             -9.3        -21.1     +12.1 FF   160 tracks          --     tag SRAM grid, notch row
 T14    top      ce5e7cf   GDS             +13.9       0         +16.0 FF   160 tracks          0      setup ECO
 T15    top      c4a4c70   GDS             +14.1       0         +15.9 FF   160 tracks          0      box 498.15 x 349.65 um
+K1     both     7a6fe96   updated kit     +6.9        0         +14.0 FF   --                  --     top repair estimate 0.21%
+E1     part     e9f8bc9   ECO, GDS        +64.0       0         +15.7 FF   --                  0      0 cells changed
+E2     top      ffc84b1   ECO, GDS        +13.8       0         +17.9 FF   --                  0      35 cells changed
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
 
 For the top the WNS column gives the placed figure, then the figure after global
 route without any repair of the long wires. From T12 on, a GDS row gives the routed
-figures (T15 those of its whole sign-off run W7).
+figures (T15 those of its whole sign-off run W7). K1 gives the top's flat timing with
+the updated kit (the partition alone +50.5 ps), and E1 and E2 the figures of the ECO
+configurations' whole runs W12 and W13.
 
 Records
 -------
@@ -43,3 +48,4 @@ Records
 * `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W8, F1, F2)
 * `Late kit update on the frozen layouts <kit_update_k1.rst>`_ (run K1)
 * `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2)
+* `ECO for the late kit update <eco.rst>`_ (runs E1, E2, W11 to W13)
