@@ -360,6 +360,13 @@ read 1.970% there, the same 13.79 mV as W10. That run counted the partitions at 
 power, and in W10 they move the worst drop by less than 0.001 points. The grid was
 therefore left as it is.
 
+The ECO (runs E1 and E2) then changed nothing in the partition and 35 instances of the
+top, 0.07% of it: stronger drivers and two buffers on the 22 band nets over the slew
+limit, and setup and hold repair to 10 ps and 5 ps. Both ECO configurations passed
+their whole sign-off runs with the updated kit (W12 and W13). The top reads +13.8 ps of
+setup at SS, +17.9 ps of hold at FF and 1.97% of drop on VSS, and the partition +64.0
+ps, +15.7 ps and 0.22%.
+
 RTL freeze
 ----------
 
