@@ -151,9 +151,10 @@ part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
 # to their checksums, the kit update, both ECO levels, the four whole sign-off runs
 # and every own check. The builds run first, one step after another. Then three lanes
 # run side by side: the partition's two whole runs, the top's two, and the own checks.
-# The top's ECO run waits for the partition's ECO run, whose report it reads. The
-# lanes start half a minute apart, so that their make runs do not check the same
-# content signatures at the same moment. The checks that read the whole runs' reports
+# Each of the top's runs waits for the partition's run of its configuration, whose
+# report it reads for the partition's power and its own judgement of the partition's
+# GDS. The check lane starts a minute after the partition's, so that their make runs
+# do not check the same content signatures at the same moment. The checks that read the whole runs' reports
 # come last. Each step runs in its own make run and log; a failed step does not stop
 # the others, and the target fails when any step failed. SIGNOFF_RUN_FLAGS=--release makes the four whole runs release runs.
 SIGNOFF_BUILDS := frozen kit-update part-eco part-eco-views top-eco-final
@@ -177,7 +178,8 @@ signoff:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_PART_RUNS)) ) & \
-	  ( sleep 30; $(call signoff_lane,signoff-shs_top); $(call signoff_wait,signoff-shs_part_eco); \
+	  ( $(call signoff_wait,signoff-shs_part); $(call signoff_lane,signoff-shs_top); \
+	    $(call signoff_wait,signoff-shs_part_eco); \
 	    $(call signoff_lane,signoff-shs_top_eco) ) & \
 	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_CHECKS)) ) & wait
 	@$(call signoff_lane,$(SIGNOFF_LAST))
