@@ -11,57 +11,78 @@ eight SRAMs, the L2 miss port, the L1 raw-depth port, the result collector and t
 AHB-Lite registers. Each partition holds a metadata L0, plane evaluation, raw
 staging in two SRAMs, 16 compare lanes and the PCF weighting.
 
-![Routed top: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_routed.png)
+![Routed top after the ECO: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_eco_routed.png)
 
-The picture is the routed top (layout of commit c4a4c70), with the partitions as
-abstracts and the L1 tag array's notch in the northeast. The routed partition is in
-`doc/images/shs_part_routed.png`.
+The picture is the routed top after the ECO for the late kit update (run E2), with
+the partitions as abstracts and the L1 tag array's notch in the northeast. The
+routed partition is in `doc/images/shs_part_routed.png`.
 
 ## Status
 
-Both levels are built at full size from RTL to GDS and have passed whole sign-off
-runs: `shs_part` in run W5 and `shs_top` in run W7 (layout of commit c4a4c70), each
-SIGNOFF PASS, with their figures recorded in `runs/signoff.csv`. The project's own
-checks pass on the same layouts: flat timing across the hierarchy in both modes, the
-IR split, the scan shift simulations of both levels, the four-state reset check, the
-floorplan checks and the final cell reports. `make signoff` in a fresh clone of
-commit 0ce3348 rebuilt both levels to GDS and passed all ten steps in 60 minutes
-(run W8), with the same layouts. The RTL is frozen at commit 0610e84
-(see the plan's section RTL freeze).
+Release 1.0 is the commit tagged `1.0`. The figures below come from the whole
+sign-off runs named in each row, on layouts that the commits named here build: the
+frozen layouts of commit 38359f5 and the ECO of commit ffc84b1. The release runs of
+W14 and W15 were made on commit 6d31f30, whose layouts are the same.
+
+Both levels were frozen at commit 38359f5 and pass their whole sign-off runs with the
+outline goals: `shs_part` in W9 and `shs_top` in W10, each SIGNOFF PASS. `make
+frozen` rebuilds both frozen databases and holds 16 files to the checksums in
+`runs/frozen.sha256`, and `make frozen-commit` did so byte for byte from that
+commit's own files (run Z1). The late kit update is applied by `make kit-update` to a
+copy of the installed kit. Run K1 timed the frozen layouts with it before the freeze:
+every path stayed met, so the top was frozen as it stands (see the plan's section
+Threshold voltages and the kit update).
+
+The ECO for the update is a scripted stage on each frozen database (runs E1 and E2).
+The partition needed no change. The top took 4 added and 31 resized cells, 0.07% of
+its instances, for 22 band nets that the update pushed over the slew limit and for
+its setup margin. Both ECO configurations pass their whole sign-off runs: `shs_part_eco`
+in W12 and `shs_top_eco` in W13, each SIGNOFF PASS. The project's own checks pass on
+the frozen and the ECO layouts (flat timing across the hierarchy, the IR split, scan
+shift, cell reports, the count of changed cells and a check that no pin, macro or
+outline moved). `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit 6d31f30 (run
+W14, with the top's frozen run repeated as W15) rebuilt everything from the committed
+files and ran the four whole sign-off runs as release runs: all four ended SIGNOFF PASS with the
+release bars (`shs_part`, `shs_part_eco` and `shs_top_eco` in W14, `shs_top` in W15),
+and every own check passed. In W14, 35 of 37 steps passed: the top's frozen run had
+started before the partition's report existed (fixed in commit ba5f8d9), and the IR
+split then read the top's report while W15 was rewriting it. Both passed in W15.
 
 What is still open:
 
 * The band overflow of the design review's row R2: 160 tracks at global route of the
   final layout (best 33, placed, run T10), with detailed routing clean. It stands in
   `signoff/pending` as `band_overflow`.
-* The top keeps +14.1 ps of setup at SS, under the 30 ps that the plan wanted at
-  freeze for the kit update.
+* `make signoff` with the fixed lane order has not been run again end to end from a
+  fresh clone. W15 repeated only the two steps that the old order broke.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, L0 hits, compressed tiles | at least 980 quads per 1,000 cycles | 1000 | bench `workload`, W5 and W7 |
-| Hit latency | at most 14 cycles | 13 | bench `latency`, W5 and W7 |
-| Added latency, L0 miss that hits the metadata cache | at most 8 cycles | 6 | bench `latency`, W5 and W7 |
-| Partition cells (estimate) | 25,000 | 28,477 synthesized, `L0_ENTRIES` = 2 | run S1, W5 |
-| Top cells of its own (estimate) | 16,000 | 18,736 synthesized | W7 |
-| Setup at SS with 5% OCV | no negative slack | partition +68.2 ps; top +14.1 ps | W5, W7 |
-| Hold at SS and FF | no negative slack | partition +14.8 ps (FF); top +15.9 ps (FF) | W5, W7 |
-| Flat timing across the hierarchy | no negative slack | func: setup +19.0 ps SS, hold +13.1 ps FF; shift: hold +13.1 ps FF | run F2 |
-| Port-register spread | 30 ps | partition 8.3 ps; top 18.8 ps | W5, W7 |
-| Partition utilization | 54% | 53.0% | W2, layout unchanged since |
-| Channels between partitions | at most 12 um | 10.07 um | top floorplan check |
-| Band overflow at global route (design review R2) | none | 160 tracks; detailed route clean | run T15 (open) |
-| SLVT share per level | at most 35% | 2.4% partition; 10.3% top | final cell reports |
-| Cells the kit update would ban | under 3% at freeze | 0 at both levels | final cell reports |
-| Scan chains | 8 per partition, 12 at the top, within 10% | 8 of 927 or 928 flops; 12 of 614 or 615; both shift as listed | floorplan checks, scan shift simulations |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.22% partition; 1.97% top; 2.19% summed; estimates | W5, W7, `make ir-split` |
-| Power at TT on the workload | -- | partition 13.9 mW; top 106.3 mW with its partitions; estimates | W5, W7 |
-| Mutants (sign-off command) | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 28 of 30, 19 of 20 | W5, W7 |
+| Target | Limit | Frozen | ECO | Runs |
+|---|---|---|---|---|
+| Throughput, L0 hits, compressed tiles | at least 980 quads per 1,000 cycles | 1000 | 1000 | bench `workload`; W9, W10 / W12, W13 |
+| Hit latency | at most 14 cycles | 13 | 13 | bench `latency` |
+| Added latency, L0 miss that hits the metadata cache | at most 8 cycles | 6 | 6 | bench `latency` |
+| Setup at SS with 5% OCV | no negative slack | partition +68.2 ps; top +14.1 ps | partition +64.0 ps; top +13.8 ps | W9, W10 / W12, W13 |
+| Hold at SS and FF | no negative slack | partition +14.8 ps (FF); top +15.9 ps (FF) | partition +15.7 ps (FF); top +17.9 ps (FF) | W9, W10 / W12, W13 |
+| Flat timing across the hierarchy, both modes | no negative slack | setup +19.0 ps SS, hold +13.1 ps FF | setup +14.0 ps SS, hold +14.0 ps FF | `make flat-timing`, `make eco-flat-timing` in W14 |
+| Port-register spread | 30 ps | partition 8.3 ps; top 18.8 ps | partition 8.3 ps; top 19.7 ps | W9, W10 / W12, W13 |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.22%; 1.97%; 2.19% summed | 0.22%; 1.97%; 2.19% summed | `make ir-split`, `make eco-ir-split` |
+| Power at TT on the workload | -- | partition 13.9 mW; top 106.3 mW | partition 13.9 mW; top 106.8 mW | W9, W10 / W12, W13 |
+| Outline (goal) | partition 16,700 um2, top 175,000 um2 | 16,638 um2; 174,178 um2 | unchanged | W9, W10 / W12, W13, `make eco-unmoved` |
+| ECO changes (goal) | under 8% of each level | -- | partition 0 of 36,661; top 35 of 47,425 (0.07%) | W12, W13, `make eco-count` |
+| Banned cells of the update | none after the ECO, under 3% at freeze | 0; 0 | 0; 0 | cell reports |
+| SLVT share per level | at most 35% | 2.4%; 10.3% | 2.4%; 10.3% | cell reports |
+| Scan chains | 8 per partition, 12 at the top, within 10% | 8 of 927 or 928 flops; 12 of 614 or 615 | the same, shifted on the ECO netlists | scan shift simulations |
+| Partition utilization | 54% within two points, routed | 54.0% | 54.0% | `make part-check-routed` |
+| Channels between partitions | at most 12 um | 10.07 um | unchanged | top floorplan check |
+| Band overflow at global route (design review R2) | none | 160 tracks; detailed route clean | not routed again globally | T15 (open) |
+| Mutants (sign-off command) | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 28 of 30, 19 of 20 | the same RTL and bench | W5, W7 |
+| Cells after routing (estimate) | partition 25,000, top 16,000 of its own, 116,000 in all | 36,659; 47,413; 194,049 in all | 36,659; 47,417 | routed DEFs |
 
 Power and IR figures rest on the SRAMs' estimated power and typical-only model, so
 they are estimates. The lock gives each level a planned size (`cells`) of twice the
 estimate (50,000 and 32,000); the size check is held to those numbers, and the
-estimates are compared here.
+estimates are compared here. The plan's budget table gives the routed counts as the
+corrected planned size.
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -76,16 +97,24 @@ coverage and mutant checks at both levels; synthesis of both levels; the
 partition's flow through detailed placement with its floorplan check; an
 equivalence proof of the placed, scan-stitched partition netlist against the RTL;
 the sign-off command's early constraint checks at both levels; the reference model's
-unit tests; and the project's own checks (cell report, IR split, four-state reset
-check, scan shift simulation), each also run on a bad input that must fail.
+unit tests, which include those of the ECO checks and the kit update; the kit
+update itself with its capacitance and Liberty check; and the project's own checks
+(cell report, IR split, four-state reset check, scan shift simulation, kit check),
+each also run on a bad input that must fail.
 Coverage of 90% of lines and branches is part of the coverage step.
 
 Other targets: `make synth`, `make part-final`, `make top-final`, `make bench`,
-`make early`, `make equivalence`, `make flat-timing` (the top with its four partitions as
-netlists in the timer), `make ir-split`, `make check-scan-top`,
-`make final-cell-reports`, and `make signoff`, which rebuilds every level to GDS,
-runs the whole sign-off of each and then every own check, each step with its own
-log under `build/steps` (outside CI).
+`make early`, `make equivalence`, `make flat-timing` (the top with its four partitions
+as netlists in the timer), `make ir-split`, `make check-scan-top`,
+`make final-cell-reports`, `make frozen` and `make frozen-commit` (the frozen
+databases and their checksums), `make kit-update` and `make kit-check` (the late kit
+update and its own test), `make k1` (the update timed on the frozen layouts),
+`make part-eco`, `make part-eco-views` and `make top-eco-final` (the ECO of each
+level), `make eco-checks` (the own checks of the ECO databases), `make handoff` (the
+hand-off views of the frozen and ECO databases, with pin order and port budgets, in
+`build/handoff`) and `make signoff`. The last rebuilds both frozen levels, the kit
+update and both ECO levels, runs the four whole sign-off runs and every own check,
+each step with its own log under `build/steps` (outside CI, about two hours).
 
 The build folder `build/` may be a link to a large disk. Every result rebuilds from
 the committed files; a stage reruns only when the content of its inputs changes.
