@@ -49,4 +49,4 @@ Records
 * `Late kit update on the frozen layouts <kit_update_k1.rst>`_ (run K1)
 * `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2)
 * `ECO for the late kit update <eco.rst>`_ (runs E1, E2, W11 to W13)
-* `make signoff and the release runs <release.rst>`_ (runs W14, W15)
+* `make signoff and the release runs <release.rst>`_ (runs W14 to W16)

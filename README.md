@@ -19,10 +19,11 @@ routed partition is in `doc/images/shs_part_routed.png`.
 
 ## Status
 
-Release 1.0 is the commit tagged `1.0`. The figures below come from the whole
-sign-off runs named in each row, on layouts that the commits named here build: the
-frozen layouts of commit 38359f5 and the ECO of commit ffc84b1. The release runs of
-W14 and W15 were made on commit 6d31f30, whose layouts are the same.
+Release 1.0 is the commit tagged `1.0`; its design and flow files are those of
+commit 2c30fd2, and later commits change only the records and docs. The figures below
+come from the whole sign-off runs named in each row, on layouts that the commits named
+here build: the frozen layouts of commit 38359f5 and the ECO of commit ffc84b1. The
+release run W16 was made on commit 2c30fd2, whose layouts are the same.
 
 Both levels were frozen at commit 38359f5 and pass their whole sign-off runs with the
 outline goals: `shs_part` in W9 and `shs_top` in W10, each SIGNOFF PASS. `make
@@ -40,21 +41,21 @@ its setup margin. Both ECO configurations pass their whole sign-off runs: `shs_p
 in W12 and `shs_top_eco` in W13, each SIGNOFF PASS. The project's own checks pass on
 the frozen and the ECO layouts (flat timing across the hierarchy, the IR split, scan
 shift, cell reports, the count of changed cells and a check that no pin, macro or
-outline moved). `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit 6d31f30 (run
-W14, with the top's frozen run repeated as W15) rebuilt everything from the committed
-files and ran the four whole sign-off runs as release runs: all four ended SIGNOFF PASS with the
-release bars (`shs_part`, `shs_part_eco` and `shs_top_eco` in W14, `shs_top` in W15),
-and every own check passed. In W14, 35 of 37 steps passed: the top's frozen run had
-started before the partition's report existed (fixed in commit ba5f8d9), and the IR
-split then read the top's report while W15 was rewriting it. Both passed in W15.
+outline moved). `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of commit 2c30fd2 (run
+W16, 118 minutes) rebuilt everything from the committed files, ran the four whole
+sign-off runs as release runs and every own check: all 37 steps passed, and all four
+configurations ended SIGNOFF PASS with the release bars. The first such run, W14, had
+failed two steps on the recipe's lane order, fixed in commit ba5f8d9 (see the record
+`runs/release.rst`).
 
 What is still open:
 
 * The band overflow of the design review's row R2: 160 tracks at global route of the
   final layout (best 33, placed, run T10), with detailed routing clean. It stands in
   `signoff/pending` as `band_overflow`.
-* `make signoff` with the fixed lane order has not been run again end to end from a
-  fresh clone. W15 repeated only the two steps that the old order broke.
+* The sign-off DRC of the top reads 350 of its 1,750 windows in each run; the other
+  windows are not checked.
+* Three mutants survive in the top's mutant run; the reasons are in `runs/mutants.rst`.
 
 | Target | Limit | Frozen | ECO | Runs |
 |---|---|---|---|---|
@@ -63,9 +64,9 @@ What is still open:
 | Added latency, L0 miss that hits the metadata cache | at most 8 cycles | 6 | 6 | bench `latency` |
 | Setup at SS with 5% OCV | no negative slack | partition +68.2 ps; top +14.1 ps | partition +64.0 ps; top +13.8 ps | W9, W10 / W12, W13 |
 | Hold at SS and FF | no negative slack | partition +14.8 ps (FF); top +15.9 ps (FF) | partition +15.7 ps (FF); top +17.9 ps (FF) | W9, W10 / W12, W13 |
-| Flat timing across the hierarchy, both modes | no negative slack | setup +19.0 ps SS, hold +13.1 ps FF | setup +14.0 ps SS, hold +14.0 ps FF | `make flat-timing`, `make eco-flat-timing` in W14 |
+| Flat timing across the hierarchy, both modes | no negative slack | setup +19.0 ps SS, hold +13.1 ps FF | setup +14.0 ps SS, hold +14.0 ps FF | `make flat-timing`, `make eco-flat-timing` in W16 |
 | Port-register spread | 30 ps | partition 8.3 ps; top 18.8 ps | partition 8.3 ps; top 19.7 ps | W9, W10 / W12, W13 |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.22%; 1.97%; 2.19% summed | 0.22%; 1.97%; 2.19% summed | `make ir-split`, `make eco-ir-split` |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.22%; 1.97%; 2.19% summed | 0.22%; 1.97%; 2.19% summed | `make ir-split`, `make eco-ir-split` in W16 |
 | Power at TT on the workload | -- | partition 13.9 mW; top 106.3 mW | partition 13.9 mW; top 106.8 mW | W9, W10 / W12, W13 |
 | Outline (goal) | partition 16,700 um2, top 175,000 um2 | 16,638 um2; 174,178 um2 | unchanged | W9, W10 / W12, W13, `make eco-unmoved` |
 | ECO changes (goal) | under 8% of each level | -- | partition 0 of 36,661; top 35 of 47,425 (0.07%) | W12, W13, `make eco-count` |
