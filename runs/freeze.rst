@@ -1,7 +1,7 @@
 Freeze of both levels
 =====================
 
-Runs W9, W10, Z1 and K2 freeze the layouts of W5 (partition) and W7 (top) as they
+Runs W9, W10, Z1, K2 and K3 freeze the layouts of W5 (partition) and W7 (top) as they
 stand. Run K1 (its own record, "Late kit update on the frozen layouts") showed that the
 late kit update leaves every path met and needs a repair of about 0.2% of the top, so
 neither level was closed again. The frozen commit is 38359f5.
@@ -70,6 +70,17 @@ capacitance. K2 ran the sign-off power and IR checks alone on the first ECO data
 of the top, extracted with the updated rules. The worst drop stayed at 13.79 mV
 (1.970%) at the tag SRAM of bank 0 way 0, as in W10. The partitions were counted at no
 power in that run (38.55 mW of macro power against 94.23 mW in W10), although the
-configuration named the partition report of W9; the cause was not looked into. In
-W10 the partitions move the worst drop by less than 0.001 points. The grid was left
-as it is.
+configuration named the partition report of W9. In W10 the partitions move the worst
+drop by less than 0.001 points. The grid was left as it is.
+
+Run K3 repeated those two checks on the ECO top of run W16, once the partition's ECO
+run had passed on the partition GDS that the top uses. Each partition then counted
+with the 13.94 mW of its own run, and power read 106.79 mW, as in W13 and W16, with
+the same drop (excerpt ``runs/excerpts/K3_top_power.txt``). The top's first W14 run,
+which started before any partition report existed, likewise read 50.6 mW. So a
+partition counts only where a passing run of it stands on the same GDS. The report
+that K2 named, of W9, judged the frozen partition's GDS. Where K2's configuration took
+the ECO partition's GDS, as the ECO top's configuration does, that GDS differs from the
+frozen one in its fill names, and the report would not count: that is the likely
+cause of K2's zero. K2's own configuration is not in the repository, and K2 was not run again to
+confirm it.

@@ -47,6 +47,6 @@ Records
 * `Top to GDS and its sign-off runs <top_route.rst>`_ (runs T10 to T12, W3, W4)
 * `Top closure and the whole sign-off runs <top_closure.rst>`_ (runs T13 to T15, W5 to W8, F1, F2)
 * `Late kit update on the frozen layouts <kit_update_k1.rst>`_ (run K1)
-* `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2)
+* `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2, K3)
 * `ECO for the late kit update <eco.rst>`_ (runs E1, E2, W11 to W13)
 * `make signoff and the release runs <release.rst>`_ (runs W14 to W16)
