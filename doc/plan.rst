@@ -27,8 +27,12 @@ the kit's SRAM sizes. The figures below are now those of the built layouts, each
 with the run or commit that made it, and the estimates are kept where they still
 drive a rule. The SRAM models have typical timing only and estimated power, so
 every figure that rests on an SRAM path or on SRAM power is an estimate. The top
-has been built through global routing, and its clock tree and detailed routing are
-not in a committed run yet. The outline joins the limits at RTL freeze.
+was routed to GDS in runs T10 to T12 and closed in T13 to T15, and that layout
+passed its whole sign-off run W7. Both levels were frozen at commit 38359f5 and
+passed again with the outline goals (W9 and W10). The ECO for the late kit update
+passed at both levels (W12 and W13), and the release run W16 passed on commit
+2c30fd2. The outline joined the limits when the layouts were frozen, after the RTL
+freeze (section RTL freeze).
 
 Partition
 ---------
@@ -178,11 +182,25 @@ a 20 um strip between them for the tag compare, the way select and the bank's
 metadata register, and the two 64x28 tag SRAMs at y = 163.35 um below them, beside
 the strip. Bank 0 spans x = 320.112 to 406.606 um and bank 1 x = 406.62 to
 493.114 um. Note that the two stacks stand only 0.014 um apart at x = 406.6 um.
-No detailed route of the top has checked that spacing yet.
+The detailed routes of the top finished with no router violation (T12, T14, T15 and
+the ECO's route in E2), and the sign-off routing and LVS checks passed on the frozen
+top (W7, W10), on the ECO top (W13) and in the release run W16. The sign-off DRC
+found no marker beyond the 14 rules that stock blocks also break (W6) and passed in
+the same runs. It reads only 350 of the top's 1,750 windows, though, and whether one
+of them covers the gap between the stacks is not known.
 
 The band holds the top's SRAMs (four 64x256 at 1,556 um2 and four 64x28 at 88 um2,
 6,576 um2 in all) and the top's own cells, 18,592 at its first synthesis (commit
-ced5ba7). No utilization figure of the top has been reported yet.
+ced5ba7) and 47,413 in the routed top of the frozen commit 38359f5. Those cells
+cover 6,664.97 um2, the cell area of the top's sign-off record, with fill (decap
+cells included) and taps left out. We take the top's utilization as that area over
+the L outline (130,641 um2) less the four partitions and the eight SRAMs (73,128
+um2), which gives 6,664.97 over 57,513 um2, or 11.6%. Over the area of the placement
+rows (54,557 um2), which also leaves out the macros' halos, it is 12.2%. Both figures
+were computed from the frozen top's DEF, which W16 rebuilt to the same checksums,
+with the cell sizes of the kit's standard-cell LEF of each threshold voltage. The
+figure is low mostly because the band is sized by the wires that cross it, not by
+its cells.
 
 Edges and layers
 ----------------
@@ -367,6 +385,33 @@ their whole sign-off runs with the updated kit (W12 and W13). The top reads +13.
 setup at SS, +17.9 ps of hold at FF and 1.97% of drop on VSS, and the partition +64.0
 ps, +15.7 ps and 0.22%.
 
+Budgets
+-------
+
+The estimates were 25,000 cells for a partition and 16,000 of the top's own, 116,000
+in all. The table counts standard cells only, without fill, decap, taps, SRAMs or
+partitions.
+
+=======================  ========  ===========  ==============  ===========
+Cells                    Estimate  Synthesized  Routed, frozen  Routed, ECO
+=======================  ========  ===========  ==============  ===========
+partition                25,000    28,477       36,659          36,659
+top, own cells           16,000    18,736       47,413          47,417
+four partitions and top  116,000   132,644      194,049         194,053
+=======================  ========  ===========  ==============  ===========
+
+The synthesized counts are those of the frozen netlists in the sign-off records of W9
+and W10. The frozen routed counts are those of the layouts of commit 38359f5 (P5 and
+T15, signed off in W9 and W10 and rebuilt in W16), and the ECO counts those of E1 and
+E2 (W12 and W13), where the top gained four cells. The routed counts are the
+corrected planned size, and the ECO's 8% is counted against each level's routed
+instances with its macros (section Threshold voltages and the kit update).
+
+Most of the growth after synthesis is buffers, and nothing was padded or cut to meet
+either figure. By their names in the frozen DEFs, the partition holds 6,803 hold
+buffers and 1,193 setup buffers, and the top 15,309 hold buffers, 10,266 setup
+buffers, 1,139 slew buffers and 1,036 port buffers.
+
 RTL freeze
 ----------
 
@@ -375,3 +420,9 @@ synthesized, laid out and signed off from it in the whole runs W5 and W7, with
 coverage (90% of lines and branches) checked in CI. From the freeze on, a change to
 the RTL needs a reason from a report, a review or a failing test, given in its
 commit message.
+
+The outline joined the limits later, when the layouts were frozen. Commit 4088802
+added a goal on the die area to the limits of each level, at most 16,700 um2 for the
+partition and 175,000 um2 for the top, which hold the outline that W5 and W7 had
+signed off (16,638 and 174,178 um2). W9 and W10 were the first whole runs held to
+those goals, and the ECO runs W12 and W13 and the release run W16 passed them too.

@@ -79,3 +79,11 @@ equal those of W9, W10, W12 and W13. In the same run, every own check passed:
 What W14 to W16 did not cover: the sign-off DRC of the top reads 350 of its 1,750
 windows. The SRAM views are typical-only, so SRAM paths, power and IR drop are
 estimates.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2c30fd2 (2c30fd2e97608b6e600550f01e4856f8d53e508e), the commit
+on which W16 passed all 37 steps. The commits after it, up to fea3dc8, change only
+the run records, their excerpts and the README, so they leave the design and flow
+files of 2c30fd2 as they are.

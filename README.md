@@ -19,11 +19,12 @@ routed partition is in `doc/images/shs_part_routed.png`.
 
 ## Status
 
-Release 1.0 is the commit tagged `1.0`; its design and flow files are those of
-commit 2c30fd2, and later commits change only the records and docs. The figures below
+Release 1.0 is commit 2c30fd2. Its design and flow files are those on which run W16,
+`make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone, passed all 37 steps, and
+the later commits up to fea3dc8 change only the records and docs. The figures below
 come from the whole sign-off runs named in each row, on layouts that the commits named
-here build: the frozen layouts of commit 38359f5 and the ECO of commit ffc84b1. The
-release run W16 was made on commit 2c30fd2, whose layouts are the same.
+here build: the frozen layouts of commit 38359f5 and the ECO of commit ffc84b1. W16
+was made on commit 2c30fd2, whose layouts are the same.
 
 Both levels were frozen at commit 38359f5 and pass their whole sign-off runs with the
 outline goals: `shs_part` in W9 and `shs_top` in W10, each SIGNOFF PASS. `make
