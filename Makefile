@@ -24,6 +24,7 @@ include tools/tools.mk
 -include eco/top/top_eco.mk
 -include mk/eco_checks.mk
 -include mk/handoff.mk
+-include mk/cell_classes.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
