@@ -25,6 +25,8 @@ include tools/tools.mk
 -include mk/eco_checks.mk
 -include mk/handoff.mk
 -include mk/cell_classes.mk
+-include mk/slack_correlation.mk
+-include mk/release11.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
@@ -114,12 +116,18 @@ SIGNOFF_INPUTS_shs_part_eco ?= $(PART_NETLIST) $(BUILD)/shs_part_eco/final/shs_p
 SIGNOFF_INPUTS_shs_top_eco ?= $(TOP_NETLIST) $(BUILD)/shs_top_eco/final/shs_top.def $(BUILD)/shs_top_eco/final/shs_top.gds \
 	$(BUILD)/shs_part_eco/views/shs_part.lef $(BUILD)/shs_part_eco/views/shs_part_ss.lib
 
+SIGNOFF_INPUTS_shs_part_r11 ?= $(PART_NETLIST) $(BUILD)/shs_part_r11/final/shs_part.def \
+	$(BUILD)/shs_part_r11/final/shs_part.gds
+SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.def $(BUILD)/shs_top_r11/final/shs_top.gds \
+	$(BUILD)/shs_part_r11/views/shs_part.lef $(BUILD)/shs_part_r11/views/shs_part_ss.lib
+
 WHOLE_SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco
+.PHONY: signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco signoff-shs_part_r11 signoff-shs_top_r11
 SIGNOFF_RUN_FLAGS ?=
 
-signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco: signoff-%: $$(SIGNOFF_INPUTS_$$*)
+signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco signoff-shs_part_r11 signoff-shs_top_r11: \
+	signoff-%: $$(SIGNOFF_INPUTS_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS)
 
 # SLVT share (at most 35%) and the cells the kit update would ban (under 3%) in the
@@ -135,10 +143,10 @@ $(BUILD)/%/final/cell_report.txt: $(BUILD)/%/final/$$*.v scripts/cell_report.py
 # its bad input: the same layout with the top 8% of its rows taken off the core must
 # fail on utilization alone
 .PHONY: part-check-routed part-check-routed-bad
-part-check-routed: $(BUILD)/shs_part/final/shs_part.def
+part-check-routed: $(PART_FINAL)/shs_part.def
 	$(PART_CHECK) --routed --def $<
 
-part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
+part-check-routed-bad: $(PART_FINAL)/shs_part.def
 	@mkdir -p $(BUILD)/checks
 	python3 tests/shrink_core.py $< --drop-pct 8 > $(BUILD)/checks/shrunk_core.def
 	@if $(PART_CHECK) --routed --def $(BUILD)/checks/shrunk_core.def > $(BUILD)/checks/shrunk_core.txt; then \
@@ -148,16 +156,17 @@ part-check-routed-bad: $(BUILD)/shs_part/final/shs_part.def
 	  [ "$$failed" = utilization ] || { echo "part-check-routed-bad: failed '$$failed', expected utilization"; exit 1; }; \
 	  echo "part-check-routed-bad: the shrunk core failed on utilization as expected"
 
-# make signoff: both frozen levels rebuilt to GDS from the committed files and held
-# to their checksums, the kit update, both ECO levels, the four whole sign-off runs
-# and every own check. The builds run first, one step after another. Then three lanes
-# run side by side: the partition's two whole runs, the top's two, and the own checks.
-# Each of the top's runs waits for the partition's run of its configuration, whose
-# report it reads for the partition's power and its own judgement of the partition's
-# GDS. The check lane starts a minute after the partition's, so that their make runs
-# do not check the same content signatures at the same moment. The checks that read the whole runs' reports
-# come last. Each step runs in its own make run and log; a failed step does not stop
-# the others, and the target fails when any step failed. SIGNOFF_RUN_FLAGS=--release makes the four whole runs release runs.
+# make signoff-1.0: release 1.0. Both frozen levels rebuilt to GDS from the committed
+# files and held to their checksums, the kit update, both ECO levels, the four whole
+# sign-off runs and every own check. The builds run first, one step after another. Then
+# three lanes run side by side: the partition's whole runs, the top's, and the own
+# checks. Each of the top's runs waits for the partition's run of its configuration,
+# whose report it reads for the partition's power and its own judgement of the
+# partition's GDS. The check lane starts a minute after the partition's, so that their
+# make runs do not check the same content signatures at the same moment. The checks that
+# read the whole runs' reports come last. Each step runs in its own make run and log; a
+# failed step does not stop the others, and the target fails when any step failed.
+# SIGNOFF_RUN_FLAGS=--release makes the whole runs release runs.
 SIGNOFF_BUILDS := frozen kit-update part-eco part-eco-views top-eco-final
 SIGNOFF_PART_RUNS := signoff-shs_part signoff-shs_part_eco
 SIGNOFF_TOP_RUNS := signoff-shs_top signoff-shs_top_eco
@@ -170,12 +179,31 @@ SIGNOFF_LAST := ir-split eco-ir-split
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_PART_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_LAST)
 WHOLE_SIGNOFF_CORES_LANE ?= 6
 
+# make signoff: release 1.1, laid out on the updated kit, in the same lanes
+SIGNOFF_R11_BUILDS := kit-update r11-layout
+SIGNOFF_R11_PART_RUNS := signoff-shs_part_r11
+SIGNOFF_R11_TOP_RUNS := signoff-shs_top_r11
+SIGNOFF_R11_CHECKS := r11-part-check r11-part-check-routed r11-part-check-routed-bad r11-check-scan-part \
+	r11-check-scan-top check-fourstate r11-cell-reports r11-cell-classes cell-classes-bad r11-flat-timing \
+	r11-equivalence r11-pin-order-check r11-pin-order-check-bad handoff-r11
+SIGNOFF_R11_LAST := r11-ir-split
+SIGNOFF_R11_STEPS := $(SIGNOFF_R11_BUILDS) $(SIGNOFF_R11_PART_RUNS) $(SIGNOFF_R11_TOP_RUNS) $(SIGNOFF_R11_CHECKS) \
+	$(SIGNOFF_R11_LAST)
+
 signoff_lane = for step in $(1); do \
 	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
 signoff_wait = until [ -e $(BUILD)/steps/$(1).status ]; do sleep 20; done
 
-.PHONY: signoff
-signoff:
+# $(call signoff_verdict,STEPS): the count of steps and of those that failed
+define signoff_verdict
+	@failed=0; for step in $(1); do \
+	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
+	echo "signoff: $(words $(1)) steps, $$failed failed; logs in $(BUILD)/steps"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-1.0
+signoff-1.0:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_PART_RUNS)) ) & \
@@ -184,10 +212,16 @@ signoff:
 	    $(call signoff_lane,signoff-shs_top_eco) ) & \
 	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_CHECKS)) ) & wait
 	@$(call signoff_lane,$(SIGNOFF_LAST))
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed; logs in $(BUILD)/steps"; \
-	test $$failed -eq 0
+	$(call signoff_verdict,$(SIGNOFF_STEPS))
+
+signoff:
+	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@$(call signoff_lane,$(SIGNOFF_R11_BUILDS))
+	@( $(call signoff_lane,$(SIGNOFF_R11_PART_RUNS)) ) & \
+	  ( $(call signoff_wait,signoff-shs_part_r11); $(call signoff_lane,$(SIGNOFF_R11_TOP_RUNS)) ) & \
+	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R11_CHECKS)) ) & wait
+	@$(call signoff_lane,$(SIGNOFF_R11_LAST))
+	$(call signoff_verdict,$(SIGNOFF_R11_STEPS))
 
 # CI: chains of steps side by side, each step in its own make run and log
 PART_FLOW_TARGET ?= part-place

@@ -1,4 +1,5 @@
-# Hand-off views of the frozen and ECO databases of both levels, with their pin order and port budgets
+# Hand-off views of the frozen and ECO databases of both levels and of release 1.1, with
+# their pin order and port budgets
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SETS ?= frozen/shs_part frozen/shs_top eco/shs_part eco/shs_top
@@ -14,6 +15,15 @@ HANDOFF_BUILD_frozen_shs_part ?= $(BUILD)/shs_part
 HANDOFF_BUILD_frozen_shs_top ?= $(BUILD)/shs_top
 HANDOFF_BUILD_eco_shs_part ?= $(BUILD)/shs_part_eco
 HANDOFF_BUILD_eco_shs_top ?= $(BUILD)/shs_top_eco
+HANDOFF_KIT_r11 ?= $(HANDOFF_KIT_eco)
+HANDOFF_BUILD_r11_shs_part ?= $(BUILD)/shs_part_r11
+HANDOFF_BUILD_r11_shs_top ?= $(BUILD)/shs_top_r11
+HANDOFF_CONFIGS := frozen eco r11
+
+# Settings and constraints of each configuration
+handoff_part_settings = flow/part/$(if $(filter r11,$(1)),settings_r11.tcl,settings.tcl)
+handoff_top_settings = flow/top/$(if $(filter r11,$(1)),settings_r11.tcl,settings.tcl)
+handoff_part_sdc = constraints/$(if $(filter r11,$(1)),shs_part_r11.sdc,shs_part.sdc)
 
 handoff_final = $(HANDOFF_BUILD_$(1)_$(2))/final
 # The corner's own SPEF where the database has one, else its only one
@@ -34,9 +44,10 @@ HANDOFF_DATABASE_shs_top = $(foreach ext,odb def v gds,$(call handoff_final,$(1)
 HANDOFF_KIT_FILES = $(HANDOFF_KIT_$(1))/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(HANDOFF_KIT_$(1))/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeram7_64x28,$(HANDOFF_KIT_$(1))/lef/$(macro).lef $(HANDOFF_KIT_$(1))/lib/NLDM/$(macro).lib) \
-	$(call handoff_kit_libs,$(1)) $(if $(filter eco,$(1)),$(KIT_STAMP))
-HANDOFF_SCRIPTS_shs_part := flow/part/setup.tcl flow/part/settings.tcl constraints/shs_part.sdc
-HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl constraints/shs_top.sdc
+	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11,$(1)),$(KIT_STAMP))
+HANDOFF_SCRIPTS_shs_part := flow/part/setup.tcl flow/part/settings.tcl flow/part/settings_r11.tcl \
+	constraints/shs_part.sdc constraints/shs_part_r11.sdc
+HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl flow/top/settings_r11.tcl constraints/shs_top.sdc
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_sdc.tcl scripts/handoff_views.tcl /opt/signoff/sdc.tcl mk/handoff.mk
 
 # $(call handoff_inputs,SIGNATURE,FILES,SETTINGS): a content signature like the project's
@@ -60,9 +71,9 @@ define handoff_run
 	  echo "handoff: $(basename $(notdir $(2))) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-handoff_env_shs_part = PART_FLOW=flow/part PART_BUILD=$(HANDOFF_BUILD_$(1)_shs_part) PLATFORM_DIR=$(HANDOFF_KIT_$(1)) \
-	HANDOFF_LEVEL=shs_part HANDOFF_FINAL=$(call handoff_final,$(1),shs_part) HANDOFF_SDC=constraints/shs_part.sdc
-handoff_env_shs_top = TOP_FLOW=flow/top TOP_BUILD=$(HANDOFF_BUILD_$(1)_shs_top) TOP_SDC=constraints/shs_top.sdc \
+handoff_env_shs_part = PART_FLOW=flow/part PART_SETTINGS=$(call handoff_part_settings,$(1)) PART_BUILD=$(HANDOFF_BUILD_$(1)_shs_part) PLATFORM_DIR=$(HANDOFF_KIT_$(1)) \
+	HANDOFF_LEVEL=shs_part HANDOFF_FINAL=$(call handoff_final,$(1),shs_part) HANDOFF_SDC=$(call handoff_part_sdc,$(1))
+handoff_env_shs_top = TOP_FLOW=flow/top TOP_SETTINGS=$(call handoff_top_settings,$(1)) TOP_BUILD=$(HANDOFF_BUILD_$(1)_shs_top) TOP_SDC=constraints/shs_top.sdc \
 	PART_LEF=$(call handoff_part_views,$(1))/shs_part.lef PART_LIB=$(call handoff_part_views,$(1))/shs_part_ss.lib \
 	PLATFORM_DIR=$(HANDOFF_KIT_$(1)) HANDOFF_LEVEL=shs_top HANDOFF_FINAL=$(call handoff_final,$(1),shs_top) \
 	HANDOFF_SDC=constraints/shs_top.sdc
@@ -138,12 +149,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/shs_top/shs_top_$(corner).li
 $(HANDOFF)/$(1)/shs_top/shs_top.lef: $(HANDOFF)/$(1)/shs_top/shs_top_ss.lib ;
 endef
 
-$(foreach config,frozen eco,$(foreach level,shs_part shs_top,$(eval $(call handoff_level,$(config),$(level)))))
-$(foreach config,frozen eco,$(eval $(call handoff_part_copies,$(config))))
-$(foreach config,frozen eco,$(eval $(call handoff_top_views,$(config))))
+$(foreach config,$(HANDOFF_CONFIGS),$(foreach level,shs_part shs_top,$(eval $(call handoff_level,$(config),$(level)))))
+$(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_part_copies,$(config))))
+$(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_top_views,$(config))))
 
-.PHONY: handoff
+.PHONY: handoff handoff-r11
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/manifest.txt)
+handoff-r11: $(HANDOFF)/r11/shs_part/manifest.txt $(HANDOFF)/r11/shs_top/manifest.txt
 
 # Pin order tables and port budgets in doc/pins, from the frozen databases
 PIN_DOCS := doc/pins

@@ -88,7 +88,7 @@ $(K1_BUILD)/reports/caps.txt: $(K1_BUILD)/extract.done scripts/k1_report.py
 
 # Views of the frozen partition with the updated kit and parasitics, by the frozen
 # script, each corner in a session of its own
-k1_views = $(call k1_pnr,$(PART_FLOW)/views.tcl,PART_FLOW=$(PART_FLOW) PART_BUILD=$(K1_PART) \
+k1_views = $(call k1_pnr,$(PART_FLOW)/views.tcl,PART_FLOW=$(PART_FLOW) PART_SETTINGS=$(PART_FLOW)/settings.tcl PART_BUILD=$(K1_PART) \
 	PART_SDC=$(PART_SDC) PLATFORM_DIR=$(K1_KIT) VIEW_CORNER=$(1),views_$(1))
 
 $(K1_BUILD)/views.done: $(K1_BUILD)/extract.done $(PART_FLOW)/views.tcl $(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(PART_SDC)
@@ -182,8 +182,8 @@ k1_repair_env = K1_SDC=$(if $(filter shs_top,$(2)),$(TOP_SDC),$(PART_SDC)) K1_LE
 	K1_ODB=$(if $(filter shs_top,$(2)),$(K1_FROZEN_TOP)/shs_top.odb,$(K1_FROZEN_PART)/shs_part.odb) \
 	K1_SPEF=$(4) K1_DONT_USE=$(K1_DONT_USE) K1_SETUP_MARGIN=$(K1_SETUP_MARGIN) K1_HOLD_MARGIN=$(K1_HOLD_MARGIN) \
 	K1_OUT=$(K1_BUILD)/repair/$(1) PLATFORM_DIR=$(3) \
-	PART_FLOW=$(PART_FLOW) PART_BUILD=$(K1_BUILD)/repair/$(1) PART_SDC=$(PART_SDC) \
-	TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(K1_BUILD)/repair/$(1) TOP_SDC=$(TOP_SDC) \
+	PART_FLOW=$(PART_FLOW) PART_SETTINGS=$(PART_FLOW)/settings.tcl PART_BUILD=$(K1_BUILD)/repair/$(1) PART_SDC=$(PART_SDC) \
+	TOP_FLOW=$(TOP_FLOW) TOP_SETTINGS=$(TOP_FLOW)/settings.tcl TOP_BUILD=$(K1_BUILD)/repair/$(1) TOP_SDC=$(TOP_SDC) \
 	PART_LEF=$(5)/shs_part.lef PART_LIB=$(5)/shs_part_ss.lib
 define k1_repair
 	@mkdir -p $(K1_BUILD)/repair/$(1)

@@ -13,7 +13,7 @@ if {$level eq "shs_top"} {
   read_db $::env(K1_ODB)
   read_timing_setup
 } else {
-  source $::env(PART_FLOW)/settings.tcl
+  source $::env(PART_SETTINGS)
   set stage_corners $repair_corners
   source $::env(PART_FLOW)/setup.tcl
   read_db $::env(K1_ODB)

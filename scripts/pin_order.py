@@ -363,6 +363,29 @@ def compare(rows, committed_path):
     return committed, problems
 
 
+ORDER_COLUMNS = ["pin", "direction", "use", "edge", "order", "layer"]
+
+
+def compare_order(rows, committed_path):
+    """Differences in edge, order and layer of the signal pins, whatever their places."""
+    committed = [row for row in read_table(committed_path) if row["use"] not in SUPPLY_USES]
+    if not committed:
+        raise PinError(f"{committed_path} lists no signal pins")
+    new = {row["pin"]: tuple(row[column] for column in ORDER_COLUMNS)
+           for row in rows if row["use"] not in SUPPLY_USES}
+    old = {row["pin"]: tuple(row[column] for column in ORDER_COLUMNS) for row in committed}
+    problems = []
+    for name in sorted(set(new) | set(old)):
+        if name not in new:
+            problems.append(f"{name}: missing")
+        elif name not in old:
+            problems.append(f"{name}: not in the committed table")
+        elif new[name] != old[name]:
+            fields = [f"{column} {a} -> {b}" for column, a, b in zip(ORDER_COLUMNS, old[name], new[name]) if a != b]
+            problems.append(f"{name}: " + ", ".join(fields))
+    return problems, len(new)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the level")
@@ -370,9 +393,11 @@ def main():
     parser.add_argument("--csv", help="table to write")
     parser.add_argument("--rst", help="reStructuredText table to write")
     parser.add_argument("--check", help="committed table that the DEF must match exactly")
+    parser.add_argument("--check-order", help="committed table whose signal pins' edges, order and layers "
+                        "the DEF must keep, wherever they lie along the edge")
     args = parser.parse_args()
-    if not (args.csv or args.rst or args.check):
-        parser.error("give --csv, --rst or --check")
+    if not (args.csv or args.rst or args.check or args.check_order):
+        parser.error("give --csv, --rst, --check or --check-order")
 
     try:
         rows = pin_rows(args.def_path)
@@ -381,6 +406,16 @@ def main():
         if args.rst:
             write_rst(rows, args.rst, args.level, args.def_path)
         pins = len({row["pin"] for row in rows})
+        if args.check_order:
+            problems, signals = compare_order(rows, args.check_order)
+            if problems:
+                for problem in problems[:20]:
+                    print(f"  {problem}")
+                print(f"FAIL pin order: {len(problems)} of {signals} signal pins of {args.def_path} "
+                      f"leave the edge, order or layer of {args.check_order}")
+                return 1
+            print(f"PASS pin order: {signals} signal pins of {args.def_path} keep the edges, order and "
+                  f"layers of {args.check_order}")
         if args.check:
             committed, problems = compare(rows, args.check)
             if problems:

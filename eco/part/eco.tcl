@@ -1,7 +1,7 @@
 # Late kit update on the routed partition: banned cells swapped, timing repaired on
 # the updated kit's wires, and only what changed placed and routed again
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set stage_corners $repair_corners
 source $::env(PART_FLOW)/setup.tcl
 source [file dirname [info script]]/swap.tcl

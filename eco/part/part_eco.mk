@@ -17,7 +17,7 @@ PART_ECO_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(KIT_DIR)/lef/fakeram7_64x256.lef
 
-part_eco_env = PART_FLOW=$(PART_FLOW) PART_BUILD=$(PART_ECO_BUILD) PART_SDC=$(PART_SDC) PLATFORM_DIR=$(KIT_DIR) \
+part_eco_env = PART_FLOW=$(PART_FLOW) PART_SETTINGS=$(PART_FLOW)/settings.tcl PART_BUILD=$(PART_ECO_BUILD) PART_SDC=$(PART_SDC) PLATFORM_DIR=$(KIT_DIR) \
 	ECO_START=$(PART_ECO_START) KIT_BANNED=$(PART_ECO_BANNED) KIT_DONT_USE=$(PART_ECO_DONT_USE)
 
 # $(call part_eco_run,SCRIPT,VARIABLES,LOG): one script in the router's shell, pinned to PART_ECO_CPUS

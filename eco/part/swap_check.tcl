@@ -1,6 +1,6 @@
 # Swap of banned cells on a copy of the frozen partition with banned cells planted in it
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 source $::env(PART_FLOW)/setup.tcl
 source [file dirname [info script]]/swap.tcl
 read_db $::env(ECO_START)

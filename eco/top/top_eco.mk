@@ -16,7 +16,7 @@ TOP_ECO_SCRIPTS := eco/top/eco.tcl eco/top/banned.tcl eco/top/top_eco.mk \
 	flow/top/common.tcl flow/top/settings.tcl flow/top/timing_report.tcl
 TOP_ECO_GEOMETRY := $(BUILD)/shs_top/floorplan/geometry.tcl
 
-top_eco_env = TOP_FLOW=flow/top TOP_BUILD=$(TOP_ECO_BUILD) TOP_SDC=constraints/shs_top.sdc \
+top_eco_env = TOP_FLOW=flow/top TOP_SETTINGS=flow/top/settings.tcl TOP_BUILD=$(TOP_ECO_BUILD) TOP_SDC=constraints/shs_top.sdc \
 	TOP_GEOMETRY=$(TOP_ECO_GEOMETRY) PART_LEF=$(TOP_ECO_PART_VIEWS)/shs_part.lef \
 	PART_LIB=$(TOP_ECO_PART_VIEWS)/shs_part_ss.lib PLATFORM_DIR=$(TOP_ECO_KIT) SIGNOFF_MODE=func \
 	TOP_ECO_START=$(TOP_ECO_START) TOP_ECO_BANNED=$(TOP_ECO_BANNED) TOP_ECO_THREADS=$(TOP_ECO_THREADS)

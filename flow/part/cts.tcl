@@ -1,6 +1,6 @@
 # Clock tree, then setup and hold repair at SS and FF with the tree's own latencies
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set stage_corners $repair_corners
 source $::env(PART_FLOW)/setup.tcl
 read_db $build/5_place.odb
@@ -16,6 +16,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 connect_supplies
 detailed_placement
+
+# Chains on the tree
+if {$scan_reorder} {
+  source $::env(PART_FLOW)/scan_reorder.tcl
+}
 
 # Budgets from the mean arrival
 read_repair_constraints

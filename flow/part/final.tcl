@@ -1,9 +1,9 @@
 # Final database, DEF and netlist, then parasitics and routed timing at SS and FF
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set stage_corners $repair_corners
 source $::env(PART_FLOW)/setup.tcl
-read_db $build/8_route.odb
+read_db $build/[expr {$routed_eco ? {8_eco} : {8_route}}].odb
 
 # The DEF and database go out before extraction, which drops the router's patches.
 set final $build/final

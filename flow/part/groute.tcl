@@ -1,6 +1,6 @@
 # Global route, then repair on the routes' parasitics
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set stage_corners $repair_corners
 source $::env(PART_FLOW)/setup.tcl
 read_db $build/6_cts.odb
@@ -22,9 +22,9 @@ report_slack_table $reports/groute_before_repair_slack.rpt
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 set_dont_use $dont_use
 connect_supplies
 detailed_placement

@@ -1,6 +1,6 @@
 # Fill, then detailed route on the global route's guides
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set stage_corners $repair_corners
 source $::env(PART_FLOW)/setup.tcl
 read_db $build/7_groute.odb

@@ -86,6 +86,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
+set scan_reorder 0
 
 # Timing repair
 # Setup is repaired to 30 ps beyond the uncertainty, the margin that the plan keeps at
@@ -95,7 +96,12 @@ set setup_margin 30
 # that and sign-off's extraction 3 more, and flat timing at the top reads hold inside a
 # block 4 to 6 ps worse than the block alone does.
 set hold_margin 20
+set groute_setup_margin 30
+set groute_hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# Routed ECO
+set routed_eco 0
 
 # Fill
 # Each threshold voltage needs its own fill, to keep the implant layers whole along a row.

@@ -1,6 +1,6 @@
 # Kit views and settings that every stage reads
 
-source $::env(PART_FLOW)/settings.tcl
+source $::env(PART_SETTINGS)
 set platform $::env(PLATFORM_DIR)
 set build $::env(PART_BUILD)
 set_thread_count $thread_count
@@ -12,6 +12,18 @@ foreach flavor {R L SL} {
 }
 foreach macro $macro_libraries {
   read_lef $platform/lef/$macro.lef
+}
+
+# The updated kit's SLVT sequential libraries have no cell left, and reading an empty
+# library makes the timer warn.
+proc liberty_has_cells {file} {
+  if {[string match *.gz $file]} {
+    return 1
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  return [regexp -line {^\s*cell\s*\(} $text]
 }
 
 # Liberty at the slow corner, or at the corners that the stage set in stage_corners
@@ -30,7 +42,9 @@ foreach timing_corner $stage_corners {
   foreach vt $threshold_voltages {
     foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
       foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_${release}.lib*] {
-        read_liberty {*}$corner_scope $file
+        if {[liberty_has_cells $file]} {
+          read_liberty {*}$corner_scope $file
+        }
       }
     }
   }
@@ -38,6 +52,13 @@ foreach timing_corner $stage_corners {
   foreach macro $macro_libraries {
     read_liberty {*}$corner_scope $platform/lib/NLDM/$macro.lib
   }
+}
+
+# Cells that the late kit update bans, where the stage runs on the updated kit. Its
+# Liberty lacks them, so only the patterns that still match are kept.
+if {[info exists ::env(KIT_DONT_USE)]} {
+  source $::env(KIT_DONT_USE)
+  set dont_use [get_lib_cells -quiet [concat $dont_use $kit_banned_cells]]
 }
 
 proc connect_supplies {} {

@@ -1,9 +1,21 @@
 # Libraries, constraints and stage files that every stage of shs_top uses
 
-source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_SETTINGS)
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
 set_thread_count $thread_count
+
+# The updated kit's SLVT sequential libraries have no cell left, and reading an empty
+# library makes the timer warn.
+proc liberty_has_cells {file} {
+  if {[string match *.gz $file]} {
+    return 1
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  return [regexp -line {^\s*cell\s*\(} $text]
+}
 
 # Liberty at the slow corner, or at every corner in stage_corners, each by its platform
 # release, since a later release of a group is another file with the same cells
@@ -34,7 +46,9 @@ proc read_libraries {} {
         if {[llength $found] != 1} {
           error "expected one $group $vt $timing_corner library, found: $found"
         }
-        read_liberty {*}$scope $found
+        if {[liberty_has_cells $found]} {
+          read_liberty {*}$scope $found
+        }
       }
     }
     # The SRAMs have a typical view only, which the constraints derate.
@@ -45,10 +59,16 @@ proc read_libraries {} {
   }
 }
 
+# Where the stage runs on the updated kit, the cells that it bans join the list. Its
+# Liberty lacks them, so only the patterns that still match are kept.
 proc read_timing_setup {} {
   global platform dont_use
   read_sdc $::env(TOP_SDC)
   source $platform/setRC.tcl
+  if {[info exists ::env(KIT_DONT_USE)]} {
+    source $::env(KIT_DONT_USE)
+    set dont_use [get_lib_cells -quiet [concat $dont_use $kit_banned_cells]]
+  }
   set_dont_use $dont_use
 }
 

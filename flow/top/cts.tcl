@@ -44,6 +44,11 @@ while {$gap > $hclk_delay_tolerance} {
 puts "hclk delay: $delay_cells cells of $hclk_delay_cell, hclk registers [format %.1f $gap] ps ahead of sclk's"
 detailed_placement
 
+# Chains on the tree
+if {$scan_reorder} {
+  source [file dirname [info script]]/scan_reorder.tcl
+}
+
 # Budgets from the mean arrival
 read_repair_constraints
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 """Outline, macro places and pin slots of shs_top, written as Tcl for the floorplan stage."""
 
 import argparse
+import csv
 import json
 import math
 import re
@@ -110,19 +111,67 @@ def track_positions(layer, low, high):
     return [round(offset + k * pitch, 4) for k in range(first, last + 1)]
 
 
-def spread(ports, layers, low, high, edge, fixed, clearance):
-    """Even slots along one edge segment on every other track of each layer."""
+def spread(ports, layers, low, high, edge, fixed, clearance, kept=None):
+    """Even slots along one edge segment on every other track of each layer. With
+    KEPT, a map of port to layer, each port takes the first slot of its own layer at
+    or after its even slot, so that a new outline keeps the layers and the order. Where
+    the layers' tracks fall so that a dense segment cannot hold that order, half the
+    clearance at its ends is given up."""
+    if kept is not None:
+        try:
+            return place_slots(ports, layers, low, high, edge, fixed, clearance, kept)
+        except ValueError as error:
+            print(f"floorplan.py: {error}; {edge} keeps {clearance / 2} um at its ends")
+            clearance /= 2
+    try:
+        return place_slots(ports, layers, low, high, edge, fixed, clearance, kept)
+    except ValueError as error:
+        sys.exit(f"floorplan.py: {error}")
+
+
+def place_slots(ports, layers, low, high, edge, fixed, clearance, kept):
     low += clearance
     high -= clearance
     candidates = sorted((position, layer) for layer in layers
                         for position in track_positions(layer, low, high)[::2])
     if len(ports) > len(candidates):
-        sys.exit(f"floorplan.py: {len(ports)} pins on {edge} {low}-{high}, room for {len(candidates)}")
+        raise ValueError(f"{len(ports)} pins on {edge} {low}-{high}, room for {len(candidates)}")
+    if kept is not None:
+        # Latest slot that each port can take with room for those after it
+        latest = [0] * len(ports)
+        bound = len(candidates)
+        for index in reversed(range(len(ports))):
+            if kept.get(ports[index]) not in layers:
+                sys.exit(f"floorplan.py: {ports[index]} has no layer of {edge} in the kept pin table")
+            bound -= 1
+            while bound >= 0 and candidates[bound][1] != kept[ports[index]]:
+                bound -= 1
+            if bound < 0:
+                raise ValueError(f"no {kept[ports[index]]} slot left for {ports[index]} on {edge}")
+            latest[index] = bound
     slots = []
+    taken = -1
     for index, port in enumerate(ports):
-        position, layer = candidates[int((index + 0.5) * len(candidates) / len(ports))]
+        slot = int((index + 0.5) * len(candidates) / len(ports))
+        if kept is not None:
+            slot = max(slot, taken + 1)
+            while slot < latest[index] and candidates[slot][1] != kept[port]:
+                slot += 1
+            slot = min(slot, latest[index])
+            taken = slot
+        position, layer = candidates[slot]
         slots.append((port, layer) + fixed(position))
     return slots
+
+
+def kept_layers(path):
+    """Layer of each signal pin in a pin table written by scripts/pin_order.py."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    layers = {row["pin"]: row["layer"] for row in rows if row["use"] == "SIGNAL"}
+    if not layers:
+        sys.exit(f"floorplan.py: {path} lists no signal pins")
+    return layers
 
 
 def main():
@@ -204,11 +253,12 @@ def main():
         return [f"scan_{kind}[{bit}]" for bit in chains for kind in ("in", "out")]
 
     clearance = rules["pin_end_clearance"]
+    kept = kept_layers(settings["pin_layer_table"]) if "pin_layer_table" in settings else None
     pins = []
     west = pick(r"qreq_\w+(\[\d+\])?")
     middle = len(west) // 2
     west = west[:middle] + pick("sclk", "srst_n") + west[middle:]
-    pins += spread(west, HORIZONTAL, band_bottom, top_y, "west", lambda y: (depth / 2, y), clearance)
+    pins += spread(west, HORIZONTAL, band_bottom, top_y, "west", lambda y: (depth / 2, y), clearance, kept)
 
     # South pins: AHB and hclk through the first channel, results through the second,
     # the top's chains and those of P0 to P2 beside them. P3's chain pins lie at the
@@ -219,16 +269,16 @@ def main():
     second = pick(r"qres_\w+(\[\d+\])?") \
         + pick(*map(re.escape, chain_ports(list(range(6, 12)) + list(range(28, 36)))))
     east_margin = pick(*map(re.escape, chain_ports(range(36, 44))))
-    pins += spread(first, VERTICAL, *channels[0], "south channel 1", south, clearance)
-    pins += spread(second, VERTICAL, *channels[1], "south channel 2", south, clearance)
+    pins += spread(first, VERTICAL, *channels[0], "south channel 1", south, clearance, kept)
+    pins += spread(second, VERTICAL, *channels[1], "south channel 2", south, clearance, kept)
     pins += spread(east_margin, VERTICAL, partitions[3][1] + part_width, width, "south east margin", south,
-                   clearance / 2)
+                   clearance / 2, kept)
 
     # Notch south edge: the raw port over P2, the metadata port over the SRAMs
     notch_pin = lambda x: (x, round(notch_y - depth / 2, 4))
     split = partitions[3][1]
-    pins += spread(pick(r"l1_\w+(\[\d+\])?"), VERTICAL, notch_x, split, "notch south", notch_pin, clearance)
-    pins += spread(pick(r"l2_\w+(\[\d+\])?"), VERTICAL, split, width, "notch south", notch_pin, clearance)
+    pins += spread(pick(r"l1_\w+(\[\d+\])?"), VERTICAL, notch_x, split, "notch south", notch_pin, clearance, kept)
+    pins += spread(pick(r"l2_\w+(\[\d+\])?"), VERTICAL, split, width, "notch south", notch_pin, clearance, kept)
     if ports:
         sys.exit(f"floorplan.py: ports with no planned edge: {' '.join(ports[:10])}")
 

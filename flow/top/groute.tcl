@@ -18,9 +18,9 @@ report_slack_table $build/reports/7_groute_before_repair.rpt
 # No repair_design here: on the routed estimate it buffers every net that runs into or
 # over a partition for sharper edges, which no limit asks for, and put 27,000 buffers
 # into the band. The tree stage has already repaired slew and load.
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 set_dont_use $dont_use
 global_connect
 detailed_placement

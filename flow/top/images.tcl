@@ -1,6 +1,6 @@
 # Picture of the placed shs_top, from its DEF
 
-source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_SETTINGS)
 set platform $::env(PLATFORM_DIR)
 set lef_tags {LVT L RVT R SLVT SL}
 read_lef $platform/lef/asap7_tech_1x_201209.lef

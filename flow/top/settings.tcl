@@ -112,6 +112,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
+set scan_reorder 0
 set port_groups {qreq_ qres_ ahb_ l1_ l2_}
 set setup_margin 20
 # Hold is repaired to 25 ps past the constraints' 8 ps of uncertainty, since the
@@ -119,6 +120,8 @@ set setup_margin 20
 # need about 50 ps of their own, which the kit's delay cells give cheaply, so they are
 # freed for hold repair alone.
 set hold_margin 25
+set groute_setup_margin 20
+set groute_hold_margin 25
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # The routed database is repaired to 10 ps of hold on its extracted wires.
 set eco_hold_margin 10

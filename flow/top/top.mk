@@ -4,6 +4,10 @@ TOP_FLOW := flow/top
 TOP_BUILD := build/shs_top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/shs_top.v
 TOP_SDC ?= constraints/shs_top.sdc
+TOP_SETTINGS ?= $(TOP_FLOW)/settings.tcl
+# The updated kit's list of banned cells, and further files that every stage signs
+TOP_KIT_DONT_USE ?=
+TOP_SIGNED ?=
 TOP_CPUS ?= 12-14
 PART_VIEWS ?= build/shs_part/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -22,11 +26,11 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # A section starts at a comment line that follows a blank line.
 top_section = $(shell awk -v want='|$(1)|' \
 	'!NF {blank = 1; next} /^\043 / {if (blank) keep = index(want, "|" substr($$0, 3) "|") > 0; blank = 0; next} \
-	{blank = 0} keep' $(TOP_FLOW)/settings.tcl)
+	{blank = 0} keep' $(TOP_SETTINGS))
 
-top_env = TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+top_env = TOP_FLOW=$(TOP_FLOW) TOP_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TOP_GEOMETRY=$(TOP_GEOMETRY) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(if $(TOP_KIT_DONT_USE),KIT_DONT_USE=$(TOP_KIT_DONT_USE))
 
 # $(call top_run,SCRIPT): one stage in the router's shell, pinned to TOP_CPUS
 define top_run
@@ -39,16 +43,16 @@ define top_run
 	  echo "top: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/top.mk
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/top.mk $(TOP_KIT_DONT_USE) $(TOP_SIGNED)
 TOP_TIMING := $(TOP_SDC) $(TOP_PART_LIB) $(TOP_FLOW)/timing_report.tcl
 
 # Floorplan
 $(eval $(call signature,$(TOP_BUILD)/sig/1_floorplan,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SDC) \
 	$(TOP_COMMON) $(TOP_FLOW)/floorplan.py scripts/flow_settings.py $(TOP_FLOW)/floorplan.tcl,\
-	$(PNR_VERSION) $(call top_section,Design|Floorplan|Metadata SRAMs|Taps|Pins)))
+	$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Floorplan|Metadata SRAMs|Taps|Pins)))
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/sig/1_floorplan
 	@mkdir -p $(TOP_BUILD)/floorplan
-	PYTHONPATH=scripts python3 $(TOP_FLOW)/floorplan.py --settings $(TOP_FLOW)/settings.tcl \
+	PYTHONPATH=scripts python3 $(TOP_FLOW)/floorplan.py --settings $(TOP_SETTINGS) \
 	  --netlist $(TOP_NETLIST) --partition-lef $(TOP_PART_LEF) \
 	  --sram-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
 	  --tcl $(TOP_GEOMETRY) --json $(TOP_BUILD)/floorplan/geometry.json
@@ -57,27 +61,27 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/sig/1_floorplan
 
 # Power grid
 $(eval $(call signature,$(TOP_BUILD)/sig/2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl,\
-	$(PNR_VERSION) $(call top_section,Design|Power grid)))
+	$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Power grid)))
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/sig/2_pdn
 	$(call top_run,pdn)
 
 # Scan swap
 $(eval $(call signature,$(TOP_BUILD)/sig/3_scan,$(TOP_BUILD)/2_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/scan_swap.tcl,\
-	$(PNR_VERSION) $(call top_section,Design)))
+	$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design)))
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/sig/3_scan
 	$(call top_run,scan_swap)
 
 # First global placement and the chains
 $(eval $(call signature,$(TOP_BUILD)/sig/4_stitch,$(TOP_BUILD)/3_scan.odb $(TOP_COMMON) $(TOP_TIMING) \
 	$(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/scan_stitch.tcl,\
-	$(PNR_VERSION) $(call top_section,Design|Routing layers|Scan|Placement)))
+	$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Scan|Placement)))
 $(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/sig/4_stitch
 	$(call top_run,stitch)
 	@grep '^scan chains:' $(TOP_BUILD)/logs/stitch.log
 
 # Placement
 $(eval $(call signature,$(TOP_BUILD)/sig/5_place,$(TOP_BUILD)/4_stitch.odb $(TOP_COMMON) $(TOP_TIMING) \
-	$(TOP_FLOW)/place.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Placement)))
+	$(TOP_FLOW)/place.tcl,$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Placement)))
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/sig/5_place
 	$(call top_run,place)
 	@grep -A3 '^== Summary' $(TOP_BUILD)/reports/5_place_timing.rpt
@@ -88,14 +92,14 @@ $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST): $(TOP_BUILD)/5_place.odb ;
 TOP_REPAIR_TIMING := $(TOP_TIMING) $(subst _ss.lib,_ff.lib,$(TOP_PART_LIB))
 
 $(eval $(call signature,$(TOP_BUILD)/sig/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_COMMON) $(TOP_REPAIR_TIMING) \
-	$(TOP_FLOW)/cts.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Placement|Clock tree)))
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/scan_reorder.tcl flow/scan_order.tcl,$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Scan|Placement|Clock tree)))
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/sig/6_cts
 	$(call top_run,cts)
 	@cat $(TOP_BUILD)/reports/6_cts_timing.rpt | sed -n '1,5p'
 
 # Global route and repair on its wires
 $(eval $(call signature,$(TOP_BUILD)/sig/7_groute,$(TOP_BUILD)/6_cts.odb $(TOP_COMMON) $(TOP_REPAIR_TIMING) \
-	$(TOP_FLOW)/groute.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Clock tree)))
+	$(TOP_FLOW)/groute.tcl,$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Clock tree)))
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/sig/7_groute
 	$(call top_run,groute)
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/groute.log | tail -n 10
@@ -105,7 +109,7 @@ $(TOP_BUILD)/7_groute.guide $(TOP_BUILD)/7_groute.def $(TOP_BUILD)/reports/7_gro
 
 # Fill and detailed route
 $(eval $(call signature,$(TOP_BUILD)/sig/8_route,$(TOP_BUILD)/7_groute.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl,\
-	$(PNR_VERSION) $(call top_section,Design|Routing layers|Clock tree|Fill)))
+	$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Clock tree|Fill)))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/sig/8_route
 	$(call top_run,route)
 	@cat $(TOP_BUILD)/reports/8_route_summary.rpt
@@ -114,7 +118,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/sig/8_route
 
 # Hold repair on the routed database by ECO, and a route of what it changed
 $(eval $(call signature,$(TOP_BUILD)/sig/8_eco,$(TOP_BUILD)/8_route.odb $(TOP_COMMON) $(TOP_REPAIR_TIMING) \
-	$(TOP_FLOW)/eco.tcl,$(PNR_VERSION) $(call top_section,Design|Routing layers|Placement|Clock tree|Fill)))
+	$(TOP_FLOW)/eco.tcl,$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Routing layers|Placement|Clock tree|Fill)))
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/sig/8_eco
 	$(call top_run,eco)
 	@sed -n '1,5p' $(TOP_BUILD)/reports/8_eco_before.rpt
@@ -129,7 +133,7 @@ TOP_GDS_CELLS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call signature,$(TOP_BUILD)/sig/final,$(TOP_BUILD)/8_eco.odb $(TOP_COMMON) $(TOP_REPAIR_TIMING) \
-	$(TOP_FLOW)/final.tcl,$(PNR_VERSION) $(call top_section,Design|Clock tree)))
+	$(TOP_FLOW)/final.tcl,$(PNR_VERSION) platform=$(PLATFORM_DIR) $(call top_section,Design|Clock tree)))
 $(TOP_FINAL)/shs_top.def: $(TOP_BUILD)/sig/final
 	$(call top_run,final)
 	@sed -n '1,5p' $(TOP_BUILD)/reports/9_final_timing.rpt
@@ -157,19 +161,19 @@ $(TOP_BUILD)/shs_top_place.png: $(TOP_PLACED_DEF) $(TOP_FLOW)/images.tcl
 	@test -s $@
 
 $(TOP_BUILD)/shs_top_congestion.png: $(TOP_BUILD)/7_groute.guide $(TOP_BUILD)/reports/7_groute_congestion.rpt \
-	$(TOP_BUILD)/7_groute.def $(TOP_FLOW)/congestion_map.py $(TOP_FLOW)/settings.tcl
-	PYTHONPATH=scripts python3 $(TOP_FLOW)/congestion_map.py --settings $(TOP_FLOW)/settings.tcl \
+	$(TOP_BUILD)/7_groute.def $(TOP_FLOW)/congestion_map.py $(TOP_SETTINGS)
+	PYTHONPATH=scripts python3 $(TOP_FLOW)/congestion_map.py --settings $(TOP_SETTINGS) \
 	  --def $(TOP_BUILD)/7_groute.def --guide $(TOP_BUILD)/7_groute.guide \
 	  --congestion $(TOP_BUILD)/reports/7_groute_congestion.rpt $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 	  --png $@ --summary $(TOP_BUILD)/reports/congestion_map.txt
 	@cat $(TOP_BUILD)/reports/congestion_map.txt
 
 # Floorplan check of the placed top, and the bad input on which it must fail
-TOP_CHECK = python3 scripts/check_floorplan.py --settings $(TOP_FLOW)/settings.tcl \
+TOP_CHECK = python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) \
 	--limits signoff/shs_top.limits.toml $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 $(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_PLACED_DEF) scripts/check_floorplan.py scripts/flow_settings.py \
-	$(TOP_FLOW)/settings.tcl signoff/shs_top.limits.toml
+	$(TOP_SETTINGS) signoff/shs_top.limits.toml
 	@mkdir -p $(@D)
 	$(TOP_CHECK) --def $< > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -179,7 +183,7 @@ $(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_PLACED_DEF) scripts/check_floorp
 TOP_BAD_FAULTS := outline partition_orientation channels pin_sides
 
 $(TOP_BUILD)/reports/check_floorplan_bad.txt: $(TOP_PLACED_DEF) $(TOP_FLOW)/bad_floorplan.py scripts/check_floorplan.py \
-	scripts/flow_settings.py $(TOP_FLOW)/settings.tcl signoff/shs_top.limits.toml
+	scripts/flow_settings.py $(TOP_SETTINGS) signoff/shs_top.limits.toml
 	@mkdir -p $(@D) $(TOP_BUILD)/floorplan
 	@rm -f $@.new
 	@for fault in $(TOP_BAD_FAULTS); do \
