@@ -12,8 +12,13 @@ namespace eval scan_order {
   variable dbu
 }
 
-# Placement's repair may have put buffers or pairs of inverters on a link.
 proc scan_order::is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Placement's repair may have put buffers or pairs of inverters on a link. A chain end
+# is followed through buffers only, so that it never stops between two inverters.
+proc scan_order::is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
@@ -243,7 +248,7 @@ proc scan_order::prune {net} {
       return
     }
     set inst [$source getInst]
-    if {[is_buffer $inst] && ![string match port_buffer* [$inst getName]]} {
+    if {[is_repeater $inst] && ![string match port_buffer* [$inst getName]]} {
       set input [[input_iterm $inst] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
