@@ -1,6 +1,10 @@
 # Sampler partition of release 1.1, laid out on the updated kit
 include = "signoff/shs_part.limits.toml"
 design = "designs/shs_part.json"
+# The RTL proof of u_raw.rq_slot[5] ran out of time on the partition of release 1.1
+# and fell back to random runs, which read a difference in their first cycle (runs
+# W21, W22); with three times the time-outs it is proved.
+patience = 3
 
 [files]
 synth = "build/shs_part/synth/shs_part.v"
@@ -84,15 +88,6 @@ output_pct = [0, 50]
 name = "srst_n"
 modes = ["func"]
 input_pct = [5, 25]
-
-# Synthesis ties the D input of rq_slot[5], a bit that the raw stage loads with 0 on the
-# request clock and that holds its power-up value until then. Started at 1, the
-# register reads a difference from the RTL in the first cycle of a random run (run
-# W21), which reset never reaches. The equivalence proof of the routed netlist against
-# the RTL (make r11-equivalence) proves it with the register free at power-up.
-[[retimed]]
-registers = ["u_raw.rq_slot[5]"]
-reason = "synthesis ties the D input of a register that the RTL only ever loads with 0; proved equal from reset by the project's equivalence proof of the routed netlist"
 
 # Reserved bits of the metadata word
 [[allow]]

@@ -2,6 +2,8 @@
 # views of release 1.1
 include = "signoff/shs_top.limits.toml"
 design = "design.json"
+# Three times the tools' time-outs, as for the partition of release 1.1
+patience = 3
 
 [files]
 synth = "build/shs_top/synth/shs_top.v"
