@@ -231,7 +231,7 @@ CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
 	synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),equivalence,early-shs_part,check-scan-part,check-scan-bad \
-	synth-top,early-shs_top,model-tests,cell-report-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
+	synth-top,early-shs_top,model-tests,cell-report-bad,cell-classes-bad,slack-correlation-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
 	kit-update,kit-check,kit-check-bad
 
 .PHONY: ci ci-step installed

@@ -104,3 +104,12 @@ r11-pin-order-check-bad: $(R11_PART_BUILD)/final/shs_part.def
 	@grep -q '^  dq_valid: order 1 -> 2' $(R11_CHECKS)/swapped_pins.txt && grep -q '^  dq_tag\[0\]: order 2 -> 1' $(R11_CHECKS)/swapped_pins.txt \
 	  || { echo "r11-pin-order-check-bad: the check did not name both pins"; exit 1; }
 	@echo "r11-pin-order-check-bad: the DEF with dq_valid and dq_tag[0] swapped failed as expected"
+
+# Small copies of the release's routed pictures and congestion map for the documents
+.PHONY: r11-pictures
+r11-pictures:
+	@for file in $(R11_TOP_BUILD)/shs_top_route.png $(R11_TOP_BUILD)/shs_top_congestion.png $(R11_PART_BUILD)/shs_part.png; do \
+	  test -s $$file || { echo "r11-pictures: $$file is missing; make r11-layout draws it"; exit 1; }; done
+	convert $(R11_TOP_BUILD)/shs_top_route.png -resize 640x doc/images/shs_top_r11_routed.png
+	convert $(R11_TOP_BUILD)/shs_top_congestion.png -resize 640x doc/images/shs_top_r11_congestion.png
+	convert $(R11_PART_BUILD)/shs_part.png -resize 600x doc/images/shs_part_r11_routed.png
