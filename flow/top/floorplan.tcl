@@ -43,7 +43,7 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block [dbu $notch_x0] [dbu $notch_y0] [dbu $notch_x1] [dbu $notch_y1]
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
-    set bottom [expr {[$layer getName] in $notch_pin_layers ? $notch_y0 + $notch_space : $notch_y0}]
+    set bottom [expr {[$layer getName] in $notch_pin_layers ? $notch_y0 + $notch_space : $notch_y0 - $notch_edge_keepout}]
     odb::dbObstruction_create $block $layer [dbu $notch_x0] [dbu $bottom] [dbu $notch_x1] [dbu $notch_y1]
   }
 }

@@ -26,6 +26,11 @@ set notch_tolerance 0.005
 # or each pin would touch them.
 set notch_space 0.1
 set notch_pin_layers {M5 M7}
+# On the other layers they also reach 0.12 um under the edge, clear of the SRAMs under
+# it. Without that strip the router ran an M6 wire and its vias along the edge to a
+# notch pin 18 um from its port buffer, 0.06 um from the outline (10 spacing markers
+# at sign-off, run W24).
+set notch_edge_keepout 0.12
 # The band is sized by the vertical cut beside the SRAM stack: the partition interface
 # and the SRAM buses must fit in the M4 and M6 tracks there, and in the M6 tracks
 # over the SRAMs, less the share of M6 that the straps take, at the share that
