@@ -30,6 +30,21 @@ shs_part_eco,setup_slack_ns,0.063969
 shs_part_eco,synth_cells,28477
 shs_part_eco,timed_endpoints,31126
 shs_part_eco,wire_length_um,267139
+shs_part_r11,bench_hit_latency_cycles,13
+shs_part_r11,bench_miss_added_cycles,6
+shs_part_r11,bench_quads_per_1000_cycles,1000
+shs_part_r11,cell_area_um2,5182.87
+shs_part_r11,core_area_um2,15433.6
+shs_part_r11,die_area_um2,15985.1
+shs_part_r11,excepted_endpoints,0
+shs_part_r11,exceptions,1
+shs_part_r11,hold_slack_ns,0.009938
+shs_part_r11,period_ns,1
+shs_part_r11,power_mw,14.1313
+shs_part_r11,setup_slack_ns,0.06185
+shs_part_r11,synth_cells,28477
+shs_part_r11,timed_endpoints,31126
+shs_part_r11,wire_length_um,287307
 shs_top,bench_hit_latency_cycles,13
 shs_top,bench_miss_added_cycles,6
 shs_top,bench_quads_per_1000_cycles,1000
@@ -63,3 +78,19 @@ shs_top_eco,setup_slack_ns,0.013831
 shs_top_eco,synth_cells,18736
 shs_top_eco,timed_endpoints,41354
 shs_top_eco,wire_length_um,1.19724e+06
+shs_top_r11,bench_hit_latency_cycles,13
+shs_top_r11,bench_miss_added_cycles,6
+shs_top_r11,bench_quads_per_1000_cycles,1000
+shs_top_r11,cell_area_um2,5392.19
+shs_top_r11,core_area_um2,169289
+shs_top_r11,die_area_um2,169289
+shs_top_r11,excepted_endpoints,920
+shs_top_r11,exceptions,7
+shs_top_r11,hold_slack_ns,0.010225
+shs_top_r11,max_delays_ns,1
+shs_top_r11,period_ns,1
+shs_top_r11,power_mw,106.058
+shs_top_r11,setup_slack_ns,0.039183
+shs_top_r11,synth_cells,18736
+shs_top_r11,timed_endpoints,41354
+shs_top_r11,wire_length_um,1.16293e+06
