@@ -67,7 +67,9 @@ Plan review
        layout T15 (c4a4c70), 115 of them on M6 and 39 on M4, at the bank strips
        and along the partitions' north edges. Detailed routing ends with no
        violation each time. Seven further tries of floorplan and routing settings
-       did not clear it (runs/top_route.rst), so the row stays open.
+       did not clear it (runs/top_route.rst), so the row stays open. The top
+       of release 1.1, with a third of the hold cells, reads 98 tracks at its
+       global route (G7), along the same edges, and its detailed route is clean.
    * - R3
      - Four dispatch credits against a five-edge loop let one tile run at 800
        quads per 1,000 cycles.
@@ -385,3 +387,86 @@ specification showed four more. They are listed with how the design takes them.
      - The credit is spent at the tap register, where the loop is seven edges.
      - ``workload`` (one-tile window), ``stall``
      - pass, ``workload`` and ``stall`` at e319900
+
+Release 1.1
+-----------
+
+Release 1.1 changed the plan to remove the hold cells of release 1.0 at their causes
+(plan, section Release 1.1). Each case below was shown by a count, a run or a failing
+check, and the runs named are in the release record of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 16 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - Chains stitched by place before the tree link flops on different leaves and
+       gate branches. In 1.0, 3,648 of the partition's 6,803 hold cells and 7,203 of
+       the top's 15,309 end only on scan inputs.
+     - medium
+     - The chains are stitched again on the tree, one branch and one leaf at a
+       time, with the chain count, balance, ports and the top's lockup latch kept.
+     - ``scripts/cell_classes.py`` on the routed netlists, the scan shift
+       simulations and the equivalence proof of the routed partition
+     - pass. 19 hold cells end on scan inputs in the partition of 1.1 and 32 at
+       the top. Both levels shift every chain, and the partition proves equal.
+   * - V2
+     - Hold repaired to 20 ps (partition) and 25 ps (top) on estimated wires pads
+       thousands of endpoints that the routed wires do not need. The estimates
+       stray from the extracted slack by up to 26 ps (partition) and 54 ps (top).
+     - medium
+     - Stages before routing repair only paths that miss by over 10 ps, and a
+       scripted ECO on the routed, extracted database of each level repairs hold
+       to 6 ps (partition) and 8 ps (top).
+     - run Q1 (correlation), runs A5 to A8 and G1 to G3, the whole runs' hold
+       checks at SS and FF, flat timing
+     - pass in the whole runs of 1.1 and in flat timing (+10.4 ps at FF)
+   * - V3
+     - The partition's inputs have no minimum delay outside, so each input
+       register takes hold cells in each of the four partitions.
+     - medium
+     - The outside is held to 50 ps, which the partition's constraints and its
+       sign-off budgets state. The top times it against the partition's model.
+     - flat timing across the hierarchy, the top's whole run, the partition's
+       ``sdc`` check
+     - pass. Flat timing holds +10.4 ps at FF with the partitions as netlists.
+   * - V4
+     - With the hold cells gone the partition's routed utilization falls to 51.9%
+       on the 1.0 core, under the floor of 52%.
+     - low
+     - The core is sized for 8% growth instead of 15%, and the top's floorplan
+       follows with the same rules, edges, pin order and layers.
+     - ``make r11-part-check-routed``, the top's floorplan check,
+       ``make r11-pin-order-check`` and its bad input
+     - pass, 54.1% routed
+   * - V5
+     - Without the hold cells, 201 inputs meet a register with no buffer between
+       (run W18).
+     - low
+     - The partition's ECO puts a ``BUFx2`` at each such pin and keeps it.
+     - sign-off ``electrical`` (port buffers)
+     - pass from W21
+   * - V6
+     - Stitching again can break logic where a chain's end shares a repair buffer
+       or a pair of inverters with it: 38 registers differed from synthesis (W17),
+       and chains 0 and 1 shifted inverted.
+     - high
+     - A chain's end is followed only through buffers that serve its port alone.
+     - sign-off ``equiv``, the project's equivalence proof and scan shift
+       simulation of the routed partition, in ``make signoff``
+     - pass on the layouts of 1.1
+   * - V7
+     - The pin buffers at the partition's inputs drive the input wires inside
+       it, which the top's drivers drove in 1.0, so the partition's power at TT
+       rises although its hold cells fall.
+     - low
+     - The tree may take ``BUFx8`` as well, which cuts its power by a fifth. The
+       pins' wires stay with the partition, and the target is listed as missed.
+     - sign-off ``power``, runs Y1 to Y4
+     - open. See the release record of 1.1 for the figures.

@@ -272,6 +272,26 @@ The nets rerouted are sign-off's count. The partition's power at TT on the workl
 rose from 13.92 mW to 13.94 mW, and the top's with its partitions from 106.3 mW to
 106.8 mW. The top's worst drop stays at the same tag SRAM, at 13.79 mV.
 
+Release 1.1
+-----------
+
+Release 1.1 is a new layout of both levels from the same netlists, on the updated kit
+from the start, with about a third of the hold cells of 1.0 (plan, section Release
+1.1). Its hand-off views are written by ``make handoff-r11`` into
+``build/handoff/r11``, in the same form as those of 1.0. For the chip, these change:
+
+* The partition is smaller, so the block is too. Each partition has a die of
+  152.982 x 104.490 um, and the block's bounding box is 489.078 x 346.14 um
+  (169,290 um2). The notch runs from (168.048, 214.38) to (489.078, 346.14),
+  24.99% of the box, and the L covers 126,991 um2. No outline grew.
+* Every pin keeps its edge, its order along the edge and its layer
+  (``make r11-pin-order-check`` holds both levels to the tables in ``doc/pins/``),
+  but the places move with the shorter edges: the west pins lie at y = 110.8 to
+  235.3 um, the notch's south pins at x = 169.2 to 487.9 um and the south pins at
+  x = 159.0 to 488.5 um. The hand-off's own pin tables give every place.
+* The block's port budgets are unchanged. Inside it, the partition's inputs now take
+  at least 50 ps from the top's side, which the top keeps and flat timing checks.
+
 What is open or rests on estimates
 ----------------------------------
 

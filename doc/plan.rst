@@ -392,20 +392,21 @@ The estimates were 25,000 cells for a partition and 16,000 of the top's own, 116
 in all. The table counts standard cells only, without fill, decap, taps, SRAMs or
 partitions.
 
-=======================  ========  ===========  ==============  ===========
-Cells                    Estimate  Synthesized  Routed, frozen  Routed, ECO
-=======================  ========  ===========  ==============  ===========
-partition                25,000    28,477       36,659          36,659
-top, own cells           16,000    18,736       47,413          47,417
-four partitions and top  116,000   132,644      194,049         194,053
-=======================  ========  ===========  ==============  ===========
+=======================  ========  ===========  ==============  ===========  ============
+Cells                    Estimate  Synthesized  Routed, frozen  Routed, ECO  Routed, 1.1
+=======================  ========  ===========  ==============  ===========  ============
+partition                25,000    28,477       36,659          36,659       32,028
+top, own cells           16,000    18,736       47,413          47,417       35,661
+four partitions and top  116,000   132,644      194,049         194,053      163,773
+=======================  ========  ===========  ==============  ===========  ============
 
 The synthesized counts are those of the frozen netlists in the sign-off records of W9
 and W10. The frozen routed counts are those of the layouts of commit 38359f5 (P5 and
 T15, signed off in W9 and W10 and rebuilt in W16), and the ECO counts those of E1 and
 E2 (W12 and W13), where the top gained four cells. The routed counts are the
 corrected planned size, and the ECO's 8% is counted against each level's routed
-instances with its macros (section Threshold voltages and the kit update).
+instances with its macros (section Threshold voltages and the kit update). The counts
+of release 1.1 are those of its layouts from the same netlists (section Release 1.1).
 
 Most of the growth after synthesis is buffers, and nothing was padded or cut to meet
 either figure. By their names in the frozen DEFs, the partition holds 6,803 hold
@@ -426,3 +427,101 @@ added a goal on the die area to the limits of each level, at most 16,700 um2 for
 partition and 175,000 um2 for the top, which hold the outline that W5 and W7 had
 signed off (16,638 and 174,178 um2). W9 and W10 were the first whole runs held to
 those goals, and the ECO runs W12 and W13 and the release run W16 passed them too.
+
+Release 1.1
+-----------
+
+Release 1.1 lays out both levels again from the same netlists, on the updated kit from
+the start, to remove the hold cells of release 1.0 at their causes. Its settings are
+``flow/part/settings_r11.tcl`` and ``flow/top/settings_r11.tcl``, and its builds
+``build/shs_part_r11`` and ``build/shs_top_r11``. Release 1.0 keeps its own settings,
+configurations and builds, and ``make frozen`` still rebuilds it byte for byte.
+
+Counted by origin in the routed netlists of 1.0, most hold cells sat on scan links and
+on the inputs (runs/cell_classes_1v0.rst). In the partition 3,648 of 6,803 ended only
+on scan inputs and 2,501 only on data inputs, at the top 7,203 and 3,070 of 15,309.
+
+Scan order on the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are still stitched by location after the first placement, since placement
+needs them connected, but once the tree is built every link is cut and the chains are
+stitched again. A chain takes one clock-gate branch at a time and, inside it, one leaf
+buffer at a time, so that nearly every link has its launch and capture flop on the
+same leaf and no skew between them. The walk goes from the nearest branch, leaf and flop
+to the next and is then shortened by reversing stretches of it. Port buffers and the
+chains' pins stay. The cut sequence keeps 8 chains of 927 or 928 flops in each
+partition, with 262 links that change leaf and 37 that change branch, and 12 chains of
+614 or 615 flops at the top, with the 90 ``hclk`` flops and the lockup latch at the
+head of chain 0, 363 links that change leaf and 83 that change branch.
+
+Minimum input delay
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 gave every partition input no minimum delay outside, so each input
+register took hold cells in each of the four partitions. Every input comes from a top
+register across the band, whose clock to output alone is over 25 ps at FF, so the
+partition's constraints (``constraints/shs_part_r11.sdc``) now hold the outside to
+50 ps at least, and its sign-off configuration states that budget (5% of the period in
+``func``). The top times the budget against the partition's timing model and repairs a
+short path on its own side, once for all four partitions where a net is broadcast.
+Flat timing across the hierarchy checks it on the real paths.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Run Q1 measured, endpoint by endpoint on the routed layouts of 1.0, how far each
+repair stage's slack lay from the extracted slack (runs/slack_correlation.rst). For
+hold at FF on the endpoints with under 50 ps of extracted slack, the change from the
+stage to the extracted wires was (negative where the stage was optimistic):
+
+============  ============  =======  =====  =====  ======  ====  =====
+Level         Stage         min      0.1%   1%     median  95%   max
+============  ============  =======  =====  =====  ======  ====  =====
+partition     clock tree    -19.0    -13.4  -8.0   -0.1    3.5   12.6
+partition     global route  -25.7    -14.3  -9.6   0.0     4.5   15.8
+top           clock tree    -32.7    -19.3  -12.8  +0.6    12.4  27.1
+top           global route  -53.7    -50.1  -45.5  -0.2    4.9   20.4
+============  ============  =======  =====  =====  ======  ====  =====
+
+No margin ahead of routing covers the worst of these without adding delay to thousands
+of endpoints that do not need it, which is how 1.0 spent its hold cells. Release 1.1
+repairs hold where the wires are known instead. The clock tree and global route stages
+repair only the paths that miss by over 10 ps (a margin of -10 ps), which the extracted
+wires leave short too at all but a few endpoints, and which include the SRAM inputs
+that need about 50 ps. Both levels then repair the routed, extracted database in a
+scripted ECO stage, the partition to 6 ps and the top to 8 ps of hold. Flat timing at
+the top reads hold inside a partition a few picoseconds worse than the partition
+alone, which the partition's 6 ps covers.
+
+Setup keeps no allowance for the kit update, which the layout reads from the start.
+The partition repairs setup to 10 ps at the tree and global route, since its
+near-critical endpoints were at most 10.6 ps worse than the placement estimate, and to
+5 ps in its ECO. The top keeps 20 ps at both stages, because its estimates read the
+long band wires up to 74 ps better than extraction (1% of all endpoints). A layout
+with 10 ps missed setup by 52 ps on its extracted wires. Its ECO repairs to 10 ps.
+
+Ports and clock tree of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 a hold cell at each single-load input served as its buffer. Without them, the
+partition's ECO stage puts a ``BUFx2`` at the pin of every input that meets logic (968
+inputs), and the repairs keep it. The partition's tree may use ``BUFx8`` beside
+``BUFx12f``, which cut the tree's cells from 363 to 337 and its power by a fifth on the
+updated kit's heavier wires.
+
+Outline
+~~~~~~~
+
+The hold cells took about 300 um2 of the partition, so its routed utilization fell
+below 52% on the 1.0 core. The core is now derived from the netlist with 8% of growth
+instead of 15%: 150.822 x 102.330 um (15,433.6 um2), die 152.982 x 104.490 um
+(15,985.1 um2), routed at 54%. The pins keep their edge, order and layer, closer
+together. The top's floorplan follows from the smaller partition with the same rules:
+its box is 489.078 x 346.14 um, the notch 24.99% of it, the band 104.76 um high beside
+the SRAMs, the channels 10.04 um wide. Its pins keep the edges, order and layers of
+1.0 (``pin_layer_table``), which ``make r11-pin-order-check`` holds against the
+committed tables. Under the notch's south edge the blockages of the layers that carry
+no notch pins reach 0.12 um into the L, since the router otherwise ran a wire along the
+edge to a notch pin above an SRAM, inside the outline's spacing.
+

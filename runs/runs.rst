@@ -25,13 +25,23 @@ T15    top      c4a4c70   GDS             +14.1       0         +15.9 FF   160 t
 K1     both     7a6fe96   updated kit     +6.9        0         +14.0 FF   --                  --     top repair estimate 0.21%
 E1     part     e9f8bc9   ECO, GDS        +64.0       0         +15.7 FF   --                  0      0 cells changed
 E2     top      ffc84b1   ECO, GDS        +13.8       0         +17.9 FF   --                  0      35 cells changed
+A1     part     a84fbc9   routed, 1.1     +40.7       0         +11.6 FF   --                  0      3,199 hold cells
+A5     part     a84fbc9   routed, 1.1     +39.2       0         +12.7 FF   --                  0      1,757 hold, 51.9% util.
+A8     part     a84fbc9   routed, 1.1     +37.1       0         +12.2 FF   --                  0      1,495 hold, 54% util.
+G1     top      a84fbc9   routed, 1.1     -52.4       -3,970    +11.0 FF   79 tracks           0      setup margin 10 ps
+G3     top      a84fbc9   routed, 1.1     +83.8       0         +11.8 FF   88 tracks           0      3,767 hold cells
+G6     top      33b2b5d   GDS, 1.1 kit    +10.1       0         +13.5 FF   135 tracks          0      box 489.078 x 346.14 um
+G7     top      b5801f9   GDS, 1.1 kit    +35.9       0         +10.2 FF   98 tracks           0      strip under the notch edge
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
 
 For the top the WNS column gives the placed figure, then the figure after global
 route without any repair of the long wires. From T12 on, a GDS row gives the routed
 figures (T15 those of its whole sign-off run W7). K1 gives the top's flat timing with
 the updated kit (the partition alone +50.5 ps), and E1 and E2 the figures of the ECO
-configurations' whole runs W12 and W13.
+configurations' whole runs W12 and W13. The A and G rows are layouts of release 1.1 on
+the updated kit, with the routed figures of the flow's final timing and hold cells
+counted by ``scripts/cell_classes.py``. They ran on the working tree ahead of the
+commit named, with the settings that the release record of 1.1 gives for each run.
 
 Records
 -------
@@ -50,3 +60,6 @@ Records
 * `Freeze of both levels <freeze.rst>`_ (runs W9, W10, Z1, K2, K3)
 * `ECO for the late kit update <eco.rst>`_ (runs E1, E2, W11 to W13)
 * `make signoff and the release runs <release.rst>`_ (runs W14 to W16)
+* `Cell classes of release 1.0 <cell_classes_1v0.rst>`_ (the baseline of release 1.1)
+* `Slack correlation of release 1.0 <slack_correlation.rst>`_ (run Q1)
+* `Release 1.1 <release11.rst>`_ (runs A1 to A8, G1 to G7, Y1 to Y4, W17 to W26)

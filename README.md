@@ -11,13 +11,82 @@ eight SRAMs, the L2 miss port, the L1 raw-depth port, the result collector and t
 AHB-Lite registers. Each partition holds a metadata L0, plane evaluation, raw
 staging in two SRAMs, 16 compare lanes and the PCF weighting.
 
-![Routed top after the ECO: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_eco_routed.png)
+![Routed top of release 1.1: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_r11_routed.png)
 
-The picture is the routed top after the ECO for the late kit update (run E2), with
-the partitions as abstracts and the L1 tag array's notch in the northeast. The
-routed partition is in `doc/images/shs_part_routed.png`.
+The picture is the routed top of release 1.1 (run G7), with the partitions as
+abstracts and the L1 tag array's notch in the northeast. The routed partition of 1.1
+is in `doc/images/shs_part_r11_routed.png`, and the routed top of release 1.0 after
+its ECO in `doc/images/shs_top_eco_routed.png`.
 
 ## Status
+
+### Release 1.1
+
+Release 1.1 lays out both levels again from the frozen netlists, on the updated kit
+from the start, and removes about two thirds of release 1.0's hold cells at their
+causes (plan, section Release 1.1): the scan chains are stitched again on the clock
+tree, one gate branch and leaf at a time; hold is repaired on the routed, extracted
+wires by a scripted ECO stage at both levels, with the margins of the earlier stages
+set from the measured spread of their estimates (run Q1); and the partition's inputs
+are held to 50 ps outside, which the top keeps. The smaller partition is laid out on a
+core sized for it, and the top's floorplan follows with the same edges, pin order and
+pin layers. Its settings, constraints, configurations (`shs_part_r11`,
+`shs_top_r11`) and builds are its own, so release 1.0 still rebuilds byte for byte.
+The records are `runs/release11.rst`, `runs/cell_classes_1v0.rst` and
+`runs/slack_correlation.rst`.
+
+Both configurations of 1.1 pass their whole sign-off runs: `shs_part_r11` in W23 and
+`shs_top_r11` in W25, each SIGNOFF PASS, recorded in `runs/signoff.csv`. Their
+layouts are those that commit b5801f9 builds (the top is run G7).
+The project's own checks pass on them: flat timing across the hierarchy (setup
++41.5 ps at SS, hold +10.0 ps at FF, in both modes), the scan shift of every chain of
+both levels, the equivalence proof of the routed partition against the RTL, the
+four-state reset check, the cell reports, the routed utilization and the pin order
+against 1.0's tables.
+
+| Figure | Limit or target | 1.0 (ECO: E1, E2, W12, W13) | 1.1 (W23, G7, W25) |
+|---|---|---|---|
+| Hold cells, partition / top | at most 2,200 / 5,000 in 1.1 | 6,803 / 15,311 | 923 / 4,065 |
+| Standard cells, partition / top | below 1.0 | 36,659 / 47,417 | 32,028 / 35,661 |
+| Cells in all (four partitions and top) | -- | 194,053 | 163,773 |
+| Cell area, partition / top | below 1.0 | 5,514.6 / 6,665.8 um2 | 5,182.9 / 5,392.2 um2 |
+| Setup rebuffers, partition / top | -- | 1,193 / 10,266 | 1,304 / 9,673 |
+| Power at TT on the workload, partition | below 1.0 | 13.94 mW (logic 2.31, leakage 0.276) | 14.13 mW (logic 2.49, leakage 0.278): missed |
+| Power at TT on the workload, top with partitions | below 1.0 | 106.79 mW (logic 12.47, leakage 1.165) | 106.06 mW (logic 10.98, leakage 1.078) |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +64.0 / +13.8 ps | +61.9 / +39.2 ps |
+| Hold at SS and FF, partition / top | no negative slack | +15.7 / +17.9 ps (FF) | +9.9 / +10.2 ps (FF) |
+| Flat timing, both modes | no negative slack | setup +14.0 ps, hold +14.0 ps | setup +41.5 ps, hold +10.0 ps |
+| Static IR drop, partition / top / sum | 1% / 2% / 3% per rail | 0.22% / 1.97% / 2.19% | 0.31% / 1.90% / 2.14% (VDD) |
+| Port-register spread, partition / top | 30 ps | 8.3 / 19.7 ps | 11.5 / 15.7 ps |
+| Partition utilization, routed | 54% within two points | 54.0% | 54.1% |
+| Outline, partition / top box | 16,700 / 175,000 um2, no growth | 16,638 / 174,178 um2 | 15,985 / 169,289 um2 |
+| SLVT share, partition / top | at most 35% | 2.4% / 10.3% | 2.7% / 7.6% |
+| Banned cells of the update | none | 0 | 0 |
+| Band overflow at global route (R2) | none | 160 tracks | 98 tracks |
+| Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | the same, reordered on the tree |
+| Mutants caught, partition / top | 85% of 30, 70% of 20 | 29/30, 20/20; 28/30, 19/20 | 29/30, 20/20; 28/30, 19/20 |
+| Throughput, hit latency, miss latency | 980, 14, 8 | 1000, 13, 6 | 1000, 13, 6 |
+
+The hold cells of 1.1 are counted by `make r11-cell-classes`, those of 1.0 by `make
+cell-classes-baseline` (the top's ECO added two). The partition's power is the one
+target of 1.1 that is missed: its new buffers at the input pins drive the input wires
+inside it, which the top's drivers drove in 1.0 and which neither level's power
+counted then. Three attempts (the buffers' cell, the chains' wire and the clock
+tree's buffers) brought it from 14.34 to 14.13 mW; the record gives them.
+
+What is open in 1.1:
+
+* The partition's power at TT, 14.13 mW against 13.94 mW in 1.0 (see above).
+* The band overflow of the design review's row R2: 98 tracks at global route (G7),
+  with detailed routing clean. It stands in `signoff/pending` as `band_overflow`.
+* The sign-off DRC of the top reads a sample of its windows in each run (343 of 1,715
+  in W25), as in 1.0.
+* Three mutants survive at the top and one at the partition is set aside, as in 1.0.
+* CI runs release 1.0's partition flow through placement, not 1.1's; `make signoff`
+  runs 1.1's flow.
+* The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
+
+### Release 1.0
 
 Release 1.0 is commit 2c30fd2. Its design and flow files are those on which run W16,
 `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone, passed all 37 steps, and
@@ -96,16 +165,33 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, in chains side by side: the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels; synthesis of both levels; the
-partition's flow through detailed placement with its floorplan check; an
-equivalence proof of the placed, scan-stitched partition netlist against the RTL;
+partition's flow of release 1.0 through detailed placement with its floorplan check;
+an equivalence proof of the placed, scan-stitched partition netlist against the RTL;
 the sign-off command's early constraint checks at both levels; the reference model's
-unit tests, which include those of the ECO checks and the kit update; the kit
-update itself with its capacitance and Liberty check; and the project's own checks
-(cell report, IR split, four-state reset check, scan shift simulation, kit check),
-each also run on a bad input that must fail.
-Coverage of 90% of lines and branches is part of the coverage step.
+unit tests, which include those of the ECO checks, the kit update, the cell classes
+and the slack correlation; the kit update itself with its capacitance and Liberty
+check; and the project's own checks (cell report, cell classes, slack correlation, IR
+split, four-state reset check, scan shift simulation, kit check), each also run on a
+bad input that must fail. Coverage of 90% of lines and branches is part of the
+coverage step. The flow of release 1.1 is not in CI; `make signoff` runs it.
 
-Other targets: `make synth`, `make part-final`, `make top-final`, `make bench`,
+Each release is rebuilt and signed off by one command, outside CI:
+
+    make signoff          # release 1.1, about 80 minutes
+    make signoff-1.0      # release 1.0, about two hours
+
+Each rebuilds its levels from the committed files, runs the whole sign-off runs of
+its configurations and every own check, each step with its own log under
+`build/steps`, and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the
+whole runs release runs.
+
+Release 1.1: `make r11-layout` (both levels on the updated kit, in
+`build/shs_part_r11` and `build/shs_top_r11`), `make r11-flat-timing`,
+`make r11-ir-split`, `make r11-check-scan-part`, `make r11-check-scan-top`,
+`make r11-cell-reports`, `make r11-cell-classes`, `make r11-equivalence` (the routed
+partition against the RTL), `make r11-pin-order-check`, `make r11-part-check-routed`,
+`make handoff-r11` (hand-off views in `build/handoff/r11`) and `make r11-pictures`.
+Release 1.0: `make synth`, `make part-final`, `make top-final`, `make bench`,
 `make early`, `make equivalence`, `make flat-timing` (the top with its four partitions
 as netlists in the timer), `make ir-split`, `make check-scan-top`,
 `make final-cell-reports`, `make frozen` and `make frozen-commit` (the frozen
@@ -114,9 +200,8 @@ update and its own test), `make k1` (the update timed on the frozen layouts),
 `make part-eco`, `make part-eco-views` and `make top-eco-final` (the ECO of each
 level), `make eco-checks` (the own checks of the ECO databases), `make handoff` (the
 hand-off views of the frozen and ECO databases, with pin order and port budgets, in
-`build/handoff`) and `make signoff`. The last rebuilds both frozen levels, the kit
-update and both ECO levels, runs the four whole sign-off runs and every own check,
-each step with its own log under `build/steps` (outside CI, about two hours).
+`build/handoff`) and `make cell-classes-baseline`. `make slack-correlation` measures
+the repair stages' slack against the extracted slack on a routed build.
 
 The build folder `build/` may be a link to a large disk. Every result rebuilds from
 the committed files; a stage reruns only when the content of its inputs changes.
