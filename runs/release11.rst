@@ -192,3 +192,22 @@ The band overflow of design review R2 is judged at the global route of G7: 98 tr
 97 of them horizontal, along the partitions' north edges and at the bank strips, as
 in 1.0 (160). It is not gone, and ``band_overflow`` stays pending with the new figure.
 Detailed routing of G7 ends with no violation.
+
+Run W26: make signoff in a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release`` ran in a fresh clone of commit d21e522 (the
+design and flow files of b5801f9 with the record of W23 and W25), with an empty HOME
+and its own build folder. The kit update took 16 s and both layouts 604 s. The layouts
+came out byte for byte equal to those of W23 and W25: the partition's DEF, netlist,
+GDS and SS view and the top's DEF, netlist and GDS, compared by checksum. The
+partition's release run ended SIGNOFF PASS (1,183 s), with ``lock`` not applicable
+there, since the clone has no lock beside it (``signoff lock`` passes in the working
+tree). Every own check passed: the floorplan checks and the routed utilization with
+its bad input, the scan shift of both levels, the four-state check, the cell reports
+and classes with the bad netlist, flat timing (1,088 s, +41.5 ps of setup at SS and
++10.0 ps of hold at FF), the equivalence proof of the routed partition, the pin order
+with its bad input and the hand-off views. The top's release run had passed 25 of its
+checks when this record was written, and its verdict and the IR split that follows it
+were not yet in; they are not claimed here.
+
