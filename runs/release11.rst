@@ -207,7 +207,6 @@ tree). Every own check passed: the floorplan checks and the routed utilization w
 its bad input, the scan shift of both levels, the four-state check, the cell reports
 and classes with the bad netlist, flat timing (1,088 s, +41.5 ps of setup at SS and
 +10.0 ps of hold at FF), the equivalence proof of the routed partition, the pin order
-with its bad input and the hand-off views. The top's release run had passed 25 of its
-checks when this record was written, and its verdict and the IR split that follows it
-were not yet in; they are not claimed here.
-
+with its bad input and the hand-off views. The top's release run then ended SIGNOFF PASS (29 checks passed, ``lock`` not
+applicable as above), and the IR split of both release runs passed last. The whole
+target took 4,573 s: ``signoff: 19 steps, 0 failed``.

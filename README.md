@@ -42,9 +42,9 @@ The project's own checks pass on them: flat timing across the hierarchy (setup
 +41.5 ps at SS, hold +10.0 ps at FF, in both modes), the scan shift of every chain of
 both levels, the equivalence proof of the routed partition against the RTL, the
 four-state reset check, the cell reports, the routed utilization and the pin order
-against 1.0's tables. A clean-clone run of `make signoff SIGNOFF_RUN_FLAGS=--release` (W26) rebuilt
-both layouts byte for byte, and its partition run ended SIGNOFF PASS as a release run
-with every own check passing; its top run had not finished when this was written
+against 1.0's tables. A clean-clone run of `make signoff SIGNOFF_RUN_FLAGS=--release` (W26, 76 minutes,
+on commit d21e522) rebuilt both layouts byte for byte, ran both whole runs as release
+runs, each SIGNOFF PASS, and every own check: all 19 steps passed
 (`runs/release11.rst`).
 
 | Figure | Limit or target | 1.0 (ECO: E1, E2, W12, W13) | 1.1 (W23, G7, W25) |
@@ -180,7 +180,7 @@ coverage step. The flow of release 1.1 is not in CI; `make signoff` runs it.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.1, over 70 minutes
+    make signoff          # release 1.1, about 76 minutes
     make signoff-1.0      # release 1.0, about two hours
 
 Each rebuilds its levels from the committed files, runs the whole sign-off runs of
