@@ -1,4 +1,4 @@
-# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR RTL_FILES...
+# Synthesis of one level: [SYNTH_DEFINES='NAME ...'] gatesyn tools/synth.tcl LEVEL OUT_DIR RTL_FILES...
 
 lassign $argv level out_dir
 set rtl_files [lrange $argv 2 end]
@@ -65,12 +65,18 @@ set_design_rules -same_polarity
 # Units stay apart in name only, so cells count by unit
 set_keep_hierarchy -all -across
 
-# Sources
+# Sources, with the macros of SYNTH_DEFINES (a revision of the specification)
 set blackboxes {}
 if {$level eq "shs_top"} {
   set blackboxes {-blackbox shs_part}
 }
-read_rtl -top $level {*}$blackboxes {*}$rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $level {*}$blackboxes {*}$defines {*}$rtl_files
 
 # Constraints in the functional mode
 set ::env(SIGNOFF_MODE) func

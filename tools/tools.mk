@@ -22,13 +22,24 @@ tools:
 	  $$tool --version | head -n 1; \
 	done
 
-# $(call synthesize,LEVEL,OUT_DIR,RTL_FILES)
+# $(call synthesize,LEVEL,OUT_DIR,RTL_FILES[,DEFINES])
 define synthesize
 	rm -rf $(2) && mkdir -p $(2)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS='$(SYNTH_VTS)' \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_DEFINES='$(strip $(4))' \
 	  $(SYNTH) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	  || { tail -n 40 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log"; exit 1; }
 	grep -h 'FLOW-040' $(2)/synth.log
+endef
+
+# $(call synthesize_unit,MODULE,OUT_DIR,RTL_FILES[,DEFINES]): one module alone, untimed,
+# on the SS libraries of SYNTH_VTS, for a count of its cells
+SYNTH_UNIT_LIBS = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+define synthesize_unit
+	rm -rf $(2) && mkdir -p $(2)
+	$(SYNTH) --top $(1) $(foreach lib,$(SYNTH_UNIT_LIBS),--lib $(lib)) --threads $(SYNTH_THREADS) --same-polarity \
+	  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' $(foreach define,$(4),-D $(define)) -o $(2)/$(1).v $(3) \
+	  > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log"; exit 1; }
 endef
 
 # Equivalence of a netlist with scan against the RTL
@@ -42,10 +53,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# $(call equivalence,LEVEL,NETLIST,RTL_FILES,STAGES_DIR,WORK_DIR,MACROS)
+# $(call equivalence,LEVEL,NETLIST,RTL_FILES,STAGES_DIR,WORK_DIR,MACROS[,DEFINES])
+# DEFINES are the RTL's macros, as given to the synthesis of the netlist.
 define equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
-	$(SYNTH) ref --top $(1) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
+	$(SYNTH) ref --top $(1) $(foreach define,$(7),-D $(define)) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(6),--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib) --remove-port scan_out \
 	  --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(3) > $(5)/ref.log 2>&1 \
 	  || { tail -n 20 $(5)/ref.log; exit 1; }
@@ -55,4 +67,12 @@ define equivalence
 	  printf 'liberty_files: [%s]\n' '$(subst $(space),$(comma)$(space),$(strip $(realpath $(EQCHECK_LIBS) $(foreach macro,$(6),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib))))'; } > $(5)/job.yaml
 	cd $$(cd $(5) && pwd -P) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; } ; \
 	  tail -n 15 eqcheck.out; exit $${status:-0}
+endef
+
+# $(call eco_patch,TOP,RTL,OUT,CELLS): an ECO patch synthesized onto the spare mix alone
+define eco_patch
+	@mkdir -p $(dir $(3))
+	ECO_KIT=$(abspath $(KIT_BUILD)/asap7) $(SYNTH) tools/eco_patch.tcl $(1) $(3) $(4) $(2) > $(basename $(3)).log 2>&1 \
+	  || { tail -n 20 $(basename $(3)).log; echo "ECO patch synthesis of $(1) failed"; exit 1; }
+	@grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(basename $(3)).cells.txt
 endef
