@@ -17,6 +17,11 @@ if {[file size $reports/place_check_setup.rpt] > 0} {
 
 global_placement -timing_driven -density $place_density -skip_initial_place
 
+# Spares
+if {[info exists spare_clusters]} {
+  source $::env(PART_FLOW)/../spares.tcl
+}
+
 # Input buffers
 # An input that reaches more than one flop's data pin gets a buffer of its own at the
 # pin, so that the top drives one known load and every port that switches has a buffer.

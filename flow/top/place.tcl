@@ -9,6 +9,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Spares
+if {[info exists spare_clusters]} {
+  source [file dirname [info script]]/../spares.tcl
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin
 
