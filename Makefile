@@ -27,6 +27,7 @@ include tools/tools.mk
 -include mk/cell_classes.mk
 -include mk/slack_correlation.mk
 -include mk/release11.mk
+-include mk/release12.mk
 -include mk/revision2.mk
 
 # Sources

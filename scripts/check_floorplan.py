@@ -520,6 +520,9 @@ def check_scan(layout, macros, settings, report):
         lengths.append(length)
     scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
     plain_flops = sorted(n for n, c in components.items() if PLAIN_FLOP.match(c["master"]))
+    # Spare flops stay off the chains where the settings place spares.
+    spare_flops = [n for n in plain_flops if "spare_clusters" in settings and n.startswith("spare_")]
+    plain_flops = [n for n in plain_flops if n not in spare_flops]
     off_chain = scan_flops - on_chain
     extra = sorted(p for p in layout["pins"] if re.match(r"scan_in\[(\d+)\]$", p)
                    and int(re.match(r"scan_in\[(\d+)\]$", p).group(1)) >= chains)
@@ -527,6 +530,7 @@ def check_scan(layout, macros, settings, report):
                   f"{chains} chains traced from scan_in to scan_out"
                   + (f"; {len(off_chain)} scan flops on no chain" if off_chain else "")
                   + (f"; {len(plain_flops)} flops without scan, such as {plain_flops[0]}" if plain_flops else "")
+                  + (f"; {len(spare_flops)} spare flops off the chains" if spare_flops else "")
                   + ("; " + "; ".join(problems) if problems else "")
                   + (f" (scan_in ports beyond them: {len(extra)})" if extra else ""))
     longest = max(lengths) if lengths else 0
