@@ -29,6 +29,14 @@ TILE_SIZE = 8
 ONE_POINT_ZERO = 0x3F800000
 FULL_WEIGHT = 65536
 
+# Revisions of the specification and the ID register of each
+REVISIONS = (1, 2)
+ID_VALUES = {1: 0x53485301, 2: 0x53485302}
+
+
+def id_value(revision=1):
+    return ID_VALUES[revision]
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -132,6 +140,18 @@ def convert_reference(ref, fmt):
     grid = mantissa >> -shift
     inexact = (mantissa & ((1 << -shift) - 1)) != 0
     return grid, inexact
+
+
+def is_nan(ref):
+    return ((ref >> 23) & 0xFF) == 0xFF and (ref & 0x7FFFFF) != 0
+
+
+def unordered(function, fmt, ref, revision):
+    """From revision 2 on, a D32F NaN reference compares unordered: the pass bit of every
+    tap, else None when the reference compares as in revision 1."""
+    if revision < 2 or fmt != D32F or not is_nan(ref & 0xFFFFFFFF):
+        return None
+    return function in (NOTEQUAL, ALWAYS)
 
 
 def compare(function, grid, inexact, texel):
@@ -270,10 +290,13 @@ def raw_lines_needed(quad, desc):
     return lines
 
 
-def pixel_passes(quad, pixel, desc, meta, raw_memory):
+def pixel_passes(quad, pixel, desc, meta, raw_memory, revision=1):
     x0 = quad.origin_x[pixel]
     y0 = quad.origin_y[pixel]
     ref = quad.ref[pixel] & 0xFFFFFFFF
+    nan_pass = unordered(quad.func, desc.fmt, ref, revision)
+    if nan_pass is not None:
+        return [nan_pass] * 4
     passes = []
     if meta.mode == MODE_RAW:
         raw_line = raw_tile_line(desc, quad.tile_x, quad.tile_y)
@@ -289,7 +312,7 @@ def pixel_passes(quad, pixel, desc, meta, raw_memory):
     return passes
 
 
-def quad_result(quad, desc, meta_memory, raw_memory):
+def quad_result(quad, desc, meta_memory, raw_memory, revision=1):
     """Expected (qres_result, qres_mask) of a quad."""
     address = metadata_address(desc, quad.tile_x, quad.tile_y)
     meta = unpack_metadata(meta_memory[address])
@@ -297,7 +320,7 @@ def quad_result(quad, desc, meta_memory, raw_memory):
     for pixel in range(4):
         if not (quad.mask >> pixel) & 1:
             continue
-        passes = pixel_passes(quad, pixel, desc, meta, raw_memory)
+        passes = pixel_passes(quad, pixel, desc, meta, raw_memory, revision)
         value = filter_result(passes, quad.frac_x[pixel], quad.frac_y[pixel])
         result |= value << (16 * pixel)
     return result, quad.mask & 0xF

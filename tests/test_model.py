@@ -220,5 +220,93 @@ class Quads(unittest.TestCase):
         self.assertFalse(cache.lookup(first))
 
 
+class RevisionTwo(unittest.TestCase):
+    """D32F NaN references compare unordered from revision 2 on; nothing else changes."""
+
+    NANS = (0x7FC00000, 0xFFC00000, 0x7F800001, 0xFF800001, 0x7FFFFFFF, 0xFFA5A5A5)
+    NOT_NANS = (0x7F800000, 0xFF800000, 0x7F7FFFFF, 0x3F800000, 0x00000000, 0x80000001)
+
+    def setUp(self):
+        # Tiles 0 to 3 of one row in the four modes; the raw tile's lines start at 7.
+        self.desc = m.Descriptor(meta_base=0, meta_pitch=16, raw_base=4, raw_pitch=4, fmt=m.D32F)
+        self.d24 = m.Descriptor(meta_base=0, meta_pitch=16, raw_base=4, raw_pitch=4, fmt=m.D24)
+        planes = (m.Plane(0x40000000, 0x100, 0x100), m.Plane(0x20000000, 0, 0))
+        self.memory = {mode: m.pack_metadata(m.Metadata(mode, 0x00FF00FF00FF00FF, planes))
+                       for mode in (m.MODE_CLEAR, m.MODE_ONE_PLANE, m.MODE_TWO_PLANE, m.MODE_RAW)}
+        texels = [0x3F000000, 0x00000000, 0x7F800000, 0x80000005]
+        line = sum(texels[index % 4] << (32 * index) for index in range(16))
+        self.lines = {7 + 4 * row + column: line for row in range(5) for column in range(2)}
+
+    def quad(self, mode, function, refs, mask=0xF):
+        return m.Quad(tile_x=mode, func=function, mask=mask, origin_x=[0, 7, 3, 7], origin_y=[0, 1, 6, 7],
+                      frac_x=[0, 64, 128, 255], frac_y=[0, 200, 128, 1], ref=list(refs))
+
+    def results(self, desc, refs, revision, mask=0xF):
+        return {(mode, function): m.quad_result(self.quad(mode, function, refs, mask), desc, self.memory,
+                                                self.lines, revision)
+                for mode in self.memory for function in range(8)}
+
+    def test_nan_patterns(self):
+        for ref in self.NANS:
+            self.assertTrue(m.is_nan(ref), hex(ref))
+        for ref in self.NOT_NANS:
+            self.assertFalse(m.is_nan(ref), hex(ref))
+
+    def test_nan_unordered_on_every_mode(self):
+        for ref in self.NANS:
+            for (mode, function), (result, mask) in self.results(self.desc, [ref] * 4, 2).items():
+                every = 0xFFFF if function in (m.NOTEQUAL, m.ALWAYS) else 0
+                self.assertEqual(result, every * 0x0001000100010001, (hex(ref), mode, m.FUNCTION_NAMES[function]))
+                self.assertEqual(mask, 0xF)
+
+    def test_nan_beside_ordinary_pixels(self):
+        refs = [0x3F000000, 0xFFC00000, 0x3F000000, 0x7F800001]
+        second = self.results(self.desc, refs, 2, mask=0xB)
+        first = self.results(self.desc, refs, 1, mask=0xB)
+        for key, (result, mask) in second.items():
+            function = key[1]
+            every = 0xFFFF if function in (m.NOTEQUAL, m.ALWAYS) else 0
+            self.assertEqual(result & 0xFFFF, first[key][0] & 0xFFFF)
+            self.assertEqual((result >> 16) & 0xFFFF, every)
+            self.assertEqual((result >> 32) & 0xFFFF, 0)
+            self.assertEqual(result >> 48, every)
+            self.assertEqual(mask, 0xB)
+
+    def test_revision_one_answers(self):
+        # A positive NaN converts as above 1.0 and a negative one as 0, so on a clear tile
+        # at 0.5 they pass GREATER, NOTEQUAL and GEQUAL, and LESS, LEQUAL and NOTEQUAL.
+        quiet = self.results(self.desc, [0x7FC00000] * 4, 1)
+        negative = self.results(self.desc, [0xFFC00000] * 4, 1)
+        for function in range(8):
+            above = 0xFFFF if function in (m.GREATER, m.NOTEQUAL, m.GEQUAL, m.ALWAYS) else 0
+            below = 0xFFFF if function in (m.LESS, m.LEQUAL, m.NOTEQUAL, m.ALWAYS) else 0
+            self.assertEqual(quiet[(m.MODE_CLEAR, function)][0], above * 0x0001000100010001)
+            self.assertEqual(negative[(m.MODE_CLEAR, function)][0], below * 0x0001000100010001)
+        self.assertEqual(m.quad_result(self.quad(m.MODE_CLEAR, m.GEQUAL, [0x7FC00000] * 4), self.desc,
+                                       self.memory, self.lines), quiet[(m.MODE_CLEAR, m.GEQUAL)])
+
+    def test_infinities_and_d24_keep_revision_one(self):
+        for refs in ([0x7F800000] * 4, [0xFF800000] * 4, [0x7F800000, 0xFF800000, 0x7F7FFFFF, 0x3F800000]):
+            self.assertEqual(self.results(self.desc, refs, 2), self.results(self.desc, refs, 1))
+        for ref in self.NANS:
+            self.assertEqual(self.results(self.d24, [ref] * 4, 2), self.results(self.d24, [ref] * 4, 1))
+        # D24 reference 0x7FC00000 lies above the clear tile's 0x40000000
+        self.assertEqual(m.quad_result(self.quad(m.MODE_CLEAR, m.GREATER, [0x7FC00000] * 4), self.d24,
+                                       self.memory, self.lines, 2)[0], 0xFFFFFFFFFFFFFFFF)
+
+    def test_raw_lines_unchanged(self):
+        # A NaN pixel still needs its lines: pixel 3 at (7, 7) reads rows 3 and 4 of both columns.
+        quad = self.quad(m.MODE_RAW, m.LESS, [0x7FC00000] * 4)
+        self.assertEqual(m.raw_lines_needed(quad, self.desc), {7, 8, 11, 12, 19, 20, 23, 24})
+        quad.mask = 0x8
+        self.assertEqual(m.raw_lines_needed(quad, self.desc), {19, 20, 23, 24})
+
+    def test_id(self):
+        self.assertEqual(m.id_value(), 0x53485301)
+        self.assertEqual(m.id_value(1), 0x53485301)
+        self.assertEqual(m.id_value(2), 0x53485302)
+        self.assertEqual(m.id_value(2) & 0xFF, 2)
+
+
 if __name__ == "__main__":
     unittest.main()
