@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench's inputs, one folder under tests/cases/ for each run."""
+"""Writes the testbench's inputs, one folder for each run: revision 1's under tests/cases/ and
+revision 2's under tests/cases_r2/."""
 
 import argparse
 import os
@@ -56,6 +57,7 @@ ACT_EXPECT_BLOCKED = 21
 ACT_PULSE_SRST = 22
 ACT_RANK_START = 23
 ACT_RANK_CHECK = 24
+ACT_CHECK_L1 = 25
 
 # L1 modes
 L1_RANDOM = 0
@@ -86,11 +88,15 @@ def float_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
+CASE_FOLDERS = {1: "cases", 2: "cases_r2"}
+
+
 class Case:
     """One run's descriptors, memories and record stream."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision=1):
         self.name = name
+        self.revision = revision
         self.rng = random.Random(seed)
         self.sets = list(INITIAL_SETS)
         self.surface_set = [0, 1, 2, 3]
@@ -102,6 +108,7 @@ class Case:
         self.tag = 0
         self.requests = 0
         self.raw_lines = 0
+        self.alike = 0
 
     # Descriptors
 
@@ -297,13 +304,22 @@ class Case:
         view = self.meta_view(version)
         if replace is not None:
             view.update(replace)
-        return m.quad_result(quad, desc, view, self.raw)
+        return m.quad_result(quad, desc, view, self.raw, self.revision)
 
     def distinct(self, surface, tile, other, **options):
-        """A quad on the tile whose result differs from other(quad), so that a check can tell them apart."""
+        """A quad on the tile whose result differs from other(quad), so that a check can tell them apart.
+
+        The quad is chosen by revision 1's answers, so that every revision runs the same requests.
+        A quad that the case's own revision answers alike both ways is counted in alike."""
+        revision = self.revision
         for _ in range(200):
             quad = self.quad(surface, *tile, **options)
-            if self.expected(quad) != other(quad):
+            self.revision = 1
+            apart = self.expected(quad) != other(quad)
+            self.revision = revision
+            if apart:
+                if self.expected(quad) == other(quad):
+                    self.alike += 1
                 return quad
         raise RuntimeError(f"no quad on tile {tile} tells the two outcomes apart")
 
@@ -1316,6 +1332,56 @@ def run_random(case):
     case.mark(ACT_WAIT_IDLE)
 
 
+# D32F NaN bit patterns of both signs, quiet and signalling, and references beside them
+NANS = (0x7FC00000, 0xFFC00000, 0x7F800001, 0xFF800001, 0x7FFFFFFF, 0xFFFFFFFF, 0x7FA5A5A5, 0xFF8C0001)
+ORDERED = (0x7F800000, 0xFF800000, 0x7F7FFFFF)
+
+
+def run_nan(case):
+    """NaN references on every tile mode under every function, in both formats. Revision 2 fails
+    them all but NOTEQUAL and ALWAYS on D32F surfaces; D24 references of the same bits, the
+    mask, the raw line requests and the counters stay as in revision 1."""
+    rng = case.rng
+    case.mark(ACT_INVALIDATE)
+    case.mark(ACT_L2_MODE, 3, 20, 80)
+    case.mark(ACT_L1_MODE, L1_RANDOM, 2, 30)
+    masks = (0xF, 0xF, 0xB, 0x6, 0x9, 0xE)
+    gaps = (0, 0, 1, 3)
+    for surface in range(4):
+        for mode in (m.MODE_CLEAR, m.MODE_ONE_PLANE, m.MODE_TWO_PLANE, m.MODE_RAW):
+            tile = case.new_tile(surface, mode)
+            if mode == m.MODE_RAW:
+                case.mark(ACT_WAIT_IDLE)
+                case.mark(ACT_SNAPSHOT)
+                lines_before = case.raw_lines
+            for func in range(8):
+                start = rng.randrange(len(NANS))
+                every = case.quad(surface, *tile, func=func, mask=0xF,
+                                  ref=[NANS[(start + pixel) % len(NANS)] for pixel in range(4)])
+                case.request(every, gap=rng.choice(gaps))
+                mixed = case.quad(surface, *tile, func=func, mask=rng.choice(masks), border=0.5)
+                mixed.ref[0] = rng.choice(NANS)
+                mixed.ref[2] = rng.choice(ORDERED)
+                mixed.ref[3] = rng.choice(NANS)
+                case.request(mixed, gap=rng.choice(gaps))
+            if mode == m.MODE_RAW:
+                case.mark(ACT_WAIT_IDLE)
+                case.mark(ACT_CHECK_DELTA, RAW_LINES, case.raw_lines - lines_before)
+                case.mark(ACT_CHECK_L1, b=case.raw_lines - lines_before)
+
+    # Clear tiles at the ends of the depth range, where revision 1 has a negative NaN equal
+    # to depth 0 and a positive one above the largest depth
+    for surface in range(4):
+        for depth in (0, m.LARGEST_DEPTH[case.desc(surface).fmt]):
+            flat = m.Metadata(m.MODE_CLEAR, 0, (m.Plane(depth, 0, 0), m.Plane()))
+            tile = case.find_tile(surface)
+            case.make_tile(surface, *tile, m.MODE_CLEAR, meta=flat)
+            for func in range(8):
+                refs = [rng.choice(NANS[0::2]), rng.choice(NANS[1::2]), rng.choice(ORDERED), rng.choice(NANS)]
+                case.request(case.quad(surface, *tile, func=func, mask=0xF, ref=refs), gap=rng.choice(gaps))
+    case.mark(ACT_WAIT_IDLE)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "latency": (run_latency, 12),
@@ -1329,21 +1395,31 @@ RUNS = {
     "reset_both": (lambda case: reset_traffic(case, 3), 20),
     "random_1": (run_random, 1),
     "random_2": (run_random, 2),
+    "nan": (run_nan, 21),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--revision", type=int, choices=m.REVISIONS, action="append",
+                        help="revision of the specification, each in its own folder (default: all)")
+    parser.add_argument("--out", help="folder of the cases, for a single revision")
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     options = parser.parse_args()
-    for name in options.runs:
-        build, seed = RUNS[name]
-        case = Case(name, seed)
-        build(case)
-        count = case.write(options.out)
-        print(f"{name}: {case.requests} requests, {count} records, "
-              f"{sum(len(table) for table in case.meta.values())} metadata words, {len(case.raw)} raw lines")
+    revisions = options.revision or list(m.REVISIONS)
+    if options.out and len(revisions) != 1:
+        parser.error("--out needs exactly one --revision")
+    here = os.path.dirname(os.path.abspath(__file__))
+    for revision in revisions:
+        folder = options.out or os.path.join(here, CASE_FOLDERS[revision])
+        for name in options.runs:
+            build, seed = RUNS[name]
+            case = Case(name, seed, revision)
+            build(case)
+            count = case.write(folder)
+            print(f"revision {revision} {name}: {case.requests} requests, {count} records, "
+                  f"{sum(len(table) for table in case.meta.values())} metadata words, {len(case.raw)} raw lines, "
+                  f"{case.alike} quads alike both ways")
 
 
 if __name__ == "__main__":
