@@ -24,7 +24,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=modes",
+      "+test=modes +then=nan",
       "+test=raw",
       "+test=meet",
       "+test=stall",

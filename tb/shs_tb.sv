@@ -68,6 +68,7 @@ module shs_tb;
   localparam int ACT_PULSE_SRST = 22;
   localparam int ACT_RANK_START = 23;
   localparam int ACT_RANK_CHECK = 24;
+  localparam int ACT_CHECK_L1 = 25;
 
   // South port modes
   localparam int SOUTH_READY = 0;
@@ -81,7 +82,15 @@ module shs_tb;
   localparam logic [11:0] REG_CONTROL = 12'h008;
   localparam logic [11:0] REG_DESC = 12'h010;
   localparam logic [11:0] REG_QUADS = 12'h080;
+
+  // Revision of the specification: its ID and its own cases
+`ifdef SHS_REVISION_2
+  localparam logic [31:0] ID_VALUE = 32'h5348_5302;
+  localparam string CASES = "tests/cases_r2/";
+`else
   localparam logic [31:0] ID_VALUE = 32'h5348_5301;
+  localparam string CASES = "tests/cases/";
+`endif
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -322,6 +331,7 @@ module shs_tb;
 
   // Run settings and inputs
   string  test_name = "workload";
+  string  next_name = "";
   string  case_folder;
   int     seed = 1;
   real    period_ns = 1.0;
@@ -402,8 +412,9 @@ module shs_tb;
   longint hreset_a = 0;
   longint hreset_b = 0;
 
-  // Counters read back
+  // Counters read back, and the L1 model's count at the same time
   logic [31:0] counter_snapshot [5];
+  int     l1_snapshot = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -1205,7 +1216,14 @@ module shs_tb;
         if (values[4] != 32'(c))
           fail($sformatf("RAW_LINES reads %0d, expected %0d", values[4], c));
       end
-      ACT_SNAPSHOT: read_counters(counter_snapshot);
+      ACT_SNAPSHOT: begin
+        read_counters(counter_snapshot);
+        l1_snapshot = l1_requests;
+      end
+      ACT_CHECK_L1: begin
+        if (l1_requests - l1_snapshot != b)
+          fail($sformatf("%0d L1 line requests, expected %0d", l1_requests - l1_snapshot, b));
+      end
       ACT_CHECK_DELTA: begin
         read_counters(values);
         if (values[a] - counter_snapshot[a] != 32'(b))
@@ -1728,6 +1746,59 @@ module shs_tb;
     run_records();
   endtask
 
+  // Records, descriptor sets and the memory models' contents of the case in case_folder
+  task automatic load_case();
+    $readmemh({case_folder, "/req.hex"}, records);
+    $readmemh({case_folder, "/desc.hex"}, set_file);
+    if (records[0][F_KIND +: 4] !== 4'hF || $isunknown(records[0][31:0])
+        || records[0][31:0] > RECORD_DEPTH - 2)
+      fail({"no record count at the start of ", case_folder, "/req.hex"});
+    else begin
+      for (int i = 1; i <= int'(records[0][31:0]); i++)
+        if (records[i][F_KIND +: 4] !== KIND_REQUEST && records[i][F_KIND +: 4] !== KIND_MARK) begin
+          fail($sformatf("%s/req.hex holds no record %0d of the %0d that its first line counts", case_folder,
+                         i, records[0][31:0]));
+          break;
+        end
+      if (records[int'(records[0][31:0]) + 1][F_KIND +: 4] !== KIND_END)
+        fail({case_folder, "/req.hex does not end where its first line says"});
+    end
+    if (set_file[0][31:0] !== 32'h5348_5301 || set_file[0][63:32] < 4 || set_file[0][63:32] > SET_DEPTH)
+      fail({"no set count at the start of ", case_folder, "/desc.hex"});
+    else
+      for (int set = 1; set <= int'(set_file[0][63:32]); set++)
+        if ($isunknown(set_file[set]) || set_file[set] == '0)
+          fail($sformatf("%s/desc.hex holds no set %0d", case_folder, set - 1));
+    for (int set = 0; set < SET_DEPTH; set++)
+      descriptor_sets[set] = set_file[set + 1];
+    next_record = 1;
+    for (int surface = 0; surface < 4; surface++)
+      surface_set[surface] = surface;
+    u_l1.load(case_folder);
+    u_l2.load(case_folder);
+    l2_version = 4'd0;
+    records_done = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // The case of +then=NAME runs after the first without a reset, once every result,
+  // line and fill of the first has returned, and with the caches invalidated by its records
+  task automatic next_case();
+    wait_idle();
+    while (async_busy)
+      @(posedge sclk);
+    repeat (50)
+      @(posedge sclk);
+    if (l1_pending != 0 || l2_pending != 0)
+      fail($sformatf("%0d L1 lines and %0d L2 misses outstanding at the end of %s", l1_pending, l2_pending,
+                     case_folder));
+    case_folder = {CASES, next_name};
+    $display("then cases %s", case_folder);
+    load_case();
+    configure();
+    run_records();
+  endtask
+
   // End of run
   task automatic finish_run();
     logic [31:0] values [5];
@@ -1788,45 +1859,22 @@ module shs_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 1.0;
+    if ($value$plusargs("then=%s", next_name) == 0)
+      next_name = "";
     if ($value$plusargs("cases=%s", case_folder) == 0) begin
-      case_folder = {"tests/cases/", test_name};
+      case_folder = {CASES, test_name};
       if (test_name == "random") begin
         seed_text.itoa(seed);
         case_folder = {case_folder, "_", seed_text};
       end
     end
     void'($urandom(seed));
-    $display("run %s, seed %0d, sclk period %0.3f ns, cases %s", test_name, seed, period_ns, case_folder);
+    $display("run %s, seed %0d, sclk period %0.3f ns, cases %s, ID %08x", test_name, seed, period_ns, case_folder,
+             ID_VALUE);
 
-    $readmemh({case_folder, "/req.hex"}, records);
-    $readmemh({case_folder, "/desc.hex"}, set_file);
-    if (records[0][F_KIND +: 4] !== 4'hF || $isunknown(records[0][31:0])
-        || records[0][31:0] > RECORD_DEPTH - 2)
-      fail({"no record count at the start of ", case_folder, "/req.hex"});
-    else begin
-      for (int i = 1; i <= int'(records[0][31:0]); i++)
-        if (records[i][F_KIND +: 4] !== KIND_REQUEST && records[i][F_KIND +: 4] !== KIND_MARK) begin
-          fail($sformatf("%s/req.hex holds no record %0d of the %0d that its first line counts", case_folder,
-                         i, records[0][31:0]));
-          break;
-        end
-      if (records[int'(records[0][31:0]) + 1][F_KIND +: 4] !== KIND_END)
-        fail({case_folder, "/req.hex does not end where its first line says"});
-    end
-    if (set_file[0][31:0] !== 32'h5348_5301 || set_file[0][63:32] < 4 || set_file[0][63:32] > SET_DEPTH)
-      fail({"no set count at the start of ", case_folder, "/desc.hex"});
-    else
-      for (int set = 1; set <= int'(set_file[0][63:32]); set++)
-        if ($isunknown(set_file[set]) || set_file[set] == '0)
-          fail($sformatf("%s/desc.hex holds no set %0d", case_folder, set - 1));
-    for (int set = 0; set < SET_DEPTH; set++)
-      descriptor_sets[set] = set_file[set + 1];
-    next_record = 1;
-    for (int surface = 0; surface < 4; surface++) begin
-      surface_set[surface] = surface;
+    for (int surface = 0; surface < 4; surface++)
       for (int register = 0; register < 4; register++)
         surface_registers[surface][register] = '0;
-    end
     for (int tag = 0; tag < 256; tag++) begin
       out_valid[tag] = 1'b0;
       hit_latency[tag] = -1;
@@ -1847,13 +1895,14 @@ module shs_tb;
       initial_reset(16, 8);
     else
       initial_reset(20, 10);
+    load_case();
 
     case (test_name)
       "regs": test_regs();
       "reset_sclk": test_reset_sclk();
       "reset_hclk": test_reset_hclk();
       "reset_both": test_reset_both();
-      "workload", "latency", "modes", "raw", "meet", "stall", "random": begin
+      "workload", "latency", "modes", "raw", "meet", "stall", "random", "nan": begin
         configure();
         run_records();
       end
@@ -1861,6 +1910,11 @@ module shs_tb;
     endcase
     if (record_kind(next_record) != KIND_END)
       fail($sformatf("run ended at record %0d before the end of its records", next_record));
+    if (next_name != "") begin
+      next_case();
+      if (record_kind(next_record) != KIND_END)
+        fail($sformatf("%s ended at record %0d before the end of its records", case_folder, next_record));
+    end
     finish_run();
   end
 

@@ -38,32 +38,8 @@ module shs_tb_l1 (
   logic        releasing = 1'b0;
   logic [1:0]  last_mode = MODE_RANDOM;
 
-  // Raw surface
   initial begin
-    string test;
-    string seed_text;
-    string folder;
-    if (!$value$plusargs("cases=%s", folder)) begin
-      if (!$value$plusargs("test=%s", test))
-        test = "workload";
-      folder = {"tests/cases/", test};
-      if (test == "random") begin
-        if (!$value$plusargs("seed=%s", seed_text))
-          seed_text = "1";
-        folder = {folder, "_", seed_text};
-      end
-    end
-    $readmemh({folder, "/raw.hex"}, line_file);
     errors = 0;
-    if (line_file[0][547:544] !== 4'hA)
-      fail({"no line count at the start of ", folder, "/raw.hex"});
-    for (int i = 1; i < LINE_DEPTH; i++) begin
-      if (line_file[i][547:544] != 4'h1)
-        break;
-      lines[line_file[i][543:512]] = line_file[i][511:0];
-    end
-    if (lines.num() != int'(line_file[0][543:512]))
-      fail($sformatf("%0d lines read from raw.hex, its first line says %0d", lines.num(), line_file[0][543:512]));
     for (int i = 0; i < 256; i++)
       waiting[i] = 1'b0;
     pending = 0;
@@ -73,6 +49,22 @@ module shs_tb_l1 (
     ret_id = '0;
     ret_data = '0;
   end
+
+  // Raw surface of a case, in place of the one before; the bench loads it while nothing
+  // is outstanding
+  task automatic load(input string folder);
+    lines.delete();
+    $readmemh({folder, "/raw.hex"}, line_file);
+    if (line_file[0][547:544] !== 4'hA)
+      fail({"no line count at the start of ", folder, "/raw.hex"});
+    for (int i = 1; i < LINE_DEPTH; i++) begin
+      if (line_file[i][547:544] != 4'h1)
+        break;
+      lines[line_file[i][543:512]] = line_file[i][511:0];
+    end
+    if (lines.num() != int'(line_file[0][543:512]))
+      fail($sformatf("%0d lines read from raw.hex, its first line says %0d", lines.num(), line_file[0][543:512]));
+  endtask
 
   function automatic void fail(input string message);
     errors++;

@@ -42,32 +42,8 @@ module shs_tb_l2 (
   longint       cycle = 0;
   int           spurious_done = 0;
 
-  // Metadata by version and tile address
   initial begin
-    string test;
-    string seed_text;
-    string folder;
-    if (!$value$plusargs("cases=%s", folder)) begin
-      if (!$value$plusargs("test=%s", test))
-        test = "workload";
-      folder = {"tests/cases/", test};
-      if (test == "random") begin
-        if (!$value$plusargs("seed=%s", seed_text))
-          seed_text = "1";
-        folder = {folder, "_", seed_text};
-      end
-    end
-    $readmemh({folder, "/meta.hex"}, word_file);
     errors = 0;
-    if (word_file[0][299:292] !== 8'hA0)
-      fail({"no word count at the start of ", folder, "/meta.hex"});
-    for (int i = 1; i < WORD_DEPTH; i++) begin
-      if (word_file[i][299:296] != 4'h1)
-        break;
-      words[{word_file[i][295:292], word_file[i][290:256]}] = word_file[i][255:0];
-    end
-    if (words.num() != int'(word_file[0][290:256]))
-      fail($sformatf("%0d words read from meta.hex, its first line says %0d", words.num(), word_file[0][290:256]));
     for (int i = 0; i < 4; i++)
       waiting[i] = 1'b0;
     credits = 2;
@@ -79,6 +55,22 @@ module shs_tb_l2 (
     fill_id = '0;
     fill_data = '0;
   end
+
+  // Metadata of a case by version and tile address, in place of the one before; the
+  // bench loads it while no miss is outstanding
+  task automatic load(input string folder);
+    words.delete();
+    $readmemh({folder, "/meta.hex"}, word_file);
+    if (word_file[0][299:292] !== 8'hA0)
+      fail({"no word count at the start of ", folder, "/meta.hex"});
+    for (int i = 1; i < WORD_DEPTH; i++) begin
+      if (word_file[i][299:296] != 4'h1)
+        break;
+      words[{word_file[i][295:292], word_file[i][290:256]}] = word_file[i][255:0];
+    end
+    if (words.num() != int'(word_file[0][290:256]))
+      fail($sformatf("%0d words read from meta.hex, its first line says %0d", words.num(), word_file[0][290:256]));
+  endtask
 
   function automatic void fail(input string message);
     errors++;

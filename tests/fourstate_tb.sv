@@ -28,7 +28,11 @@ module fourstate_tb;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_CONTROL = 12'h008;
   localparam logic [11:0] REG_QUADS = 12'h080;
+`ifdef SHS_REVISION_2
+  localparam logic [31:0] ID_VALUE = 32'h5348_5302;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5348_5301;
+`endif
   localparam logic [1:0]  HTRANS_IDLE = 2'b00;
   localparam logic [1:0]  HTRANS_NONSEQ = 2'b10;
   localparam logic [2:0]  HSIZE_BYTE = 3'b000;

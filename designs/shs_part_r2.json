@@ -1,0 +1,43 @@
+{
+  "top": "shs_part",
+  "files": [
+    "rtl/lib/shs_clock_gate.sv",
+    "rtl/lib/shs_sram_64x256.sv",
+    "rtl/lib/shs_sync.sv",
+    "rtl/part/*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "sclk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "srst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "shs_tb",
+    "files": ["rtl/lib/shs_sram_64x28.sv", "rtl/top/*.sv", "tb/models/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases_r2"],
+    "defines": ["SHS_REVISION_2"],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=modes +then=nan",
+      "+test=raw",
+      "+test=meet",
+      "+test=stall",
+      "+test=regs",
+      "+test=reset_sclk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "defines": ["SHS_REVISION_2"],
+  "spec": "doc/spec.rst",
+  "model": "model/shs_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/part/part.mk", "sdc": ["constraints/shs_part.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
