@@ -322,6 +322,12 @@ writes ``CONTROL.invalidate``, and quads accepted after that write has completed
 see no metadata fetched before it. ``STATUS`` can be read at any time, also while
 the ``sclk`` side is in reset.
 
+Software tells the revisions apart by bits 7:0 of ``ID``, which read 1 or 2. The
+two differ only for D32F NaN references. Revision 1 takes a NaN of positive sign as
+a depth above 1.0 and one of negative sign as 0.0, and revision 2 compares any NaN
+unordered (NOTEQUAL and ALWAYS pass, every other function fails). A driver that
+never sends NaN references needs no change between them.
+
 Known properties
 ----------------
 

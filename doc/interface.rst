@@ -129,6 +129,20 @@ register, gets the two-cycle ERROR response. The register map is the table in th
 specification's section Registers, and the crossing to ``sclk`` is described in
 its section Register crossing.
 
+Bits 7:0 of the ``ID`` register (address 0x000) give the revision of the
+specification that the block implements, and bits 31:8 read 0x534853:
+
+===========  ===========================================================
+``ID``       Revision
+===========  ===========================================================
+0x53485301   1, every D32F reference converted as the specification's
+             section Reference conversion gives
+0x53485302   2, a D32F NaN reference compares unordered, as its section
+             Revision 2 gives
+===========  ===========================================================
+
+The ports, their timing and every other answer are the same in both revisions.
+
 Handshake rules
 ---------------
 

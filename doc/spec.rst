@@ -293,6 +293,39 @@ Code  Function  Exact reference       Inexact reference
 An inexact reference lies strictly between ``g`` and ``g + 1``, and each entry is
 the answer that exact arithmetic gives for such a value.
 
+Revision 2
+~~~~~~~~~~
+
+The rest of this specification is revision 1, whose ``ID`` register reads
+0x53485301. Revision 2 changes one answer and the ``ID`` value, and nothing else. A D32F reference that is
+a NaN (exponent 255 and a fraction that is not 0, of either sign, quiet or
+signalling) compares unordered, as IEEE 754 comparisons do. NOTEQUAL and ALWAYS
+pass every tap of such a pixel and the other six functions fail every tap, on
+clear, one-plane, two-plane and raw tiles alike. Infinities and every other D32F
+reference give the answers of revision 1, and so does every D24 reference,
+whatever its bits. In revision 2 ``ID`` reads 0x53485302.
+
+The NaN pixel keeps its mask bit, so ``qres_mask``, the raw line requests on
+``l1_req`` and every counter are the same in both revisions, as are the ports,
+latency and throughput. For example, on a D32F tile at depth 0.5 a pixel gives:
+
+==============  ========  ==========  ==========
+Reference       Function  Revision 1  Revision 2
+==============  ========  ==========  ==========
+``0x7FC00000``  GEQUAL    65,535      0
+``0x7FC00000``  NOTEQUAL  65,535      65,535
+``0xFFC00000``  LESS      65,535      0
+``0x7F800001``  GREATER   65,535      0
+``0x7F800000``  GEQUAL    65,535      65,535
+==============  ========  ==========  ==========
+
+The revision is chosen when the RTL is read: with the macro ``SHS_REVISION_2``
+defined it is revision 2, else revision 1. The data stage marks a D32F NaN with
+grid bits 31 and 0 set and ``inexact`` set, a pair that no other reference gives.
+Because no D32F tap lies above 0x80000000, LESS, EQUAL and LEQUAL already fail and
+NOTEQUAL passes for such a reference, and each lane fails GREATER and GEQUAL for a
+marked one. A NaN on a raw tile is marked the same way.
+
 PCF result
 ----------
 
@@ -589,7 +622,7 @@ All registers are 32 bits wide at word addresses.
 =============  ==========  =====  ===========  =============================================
 Address        Name        Side   Access       Fields
 =============  ==========  =====  ===========  =============================================
-0x000          ID          hclk   read         0x53485301
+0x000          ID          hclk   read         bits 31:8 0x534853, bits 7:0 the revision
 0x004          STATUS      hclk   read         bit 0 idle, bit 1 ``sclk`` side in reset
 0x008          CONTROL     sclk   read/write   bit 0 enable (reset 0), bit 1 invalidate,
                                                write 1, reads 0
