@@ -85,6 +85,13 @@ proc slow_nets {path} {
   close $in
   return [lsort -unique $nets]
 }
+# Nets marked before, such as spare cells' tie nets, are marked again after each pass.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+  }
+}
 for {set pass 1} {$pass <= 2} {incr pass} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_eco_slew.spef
@@ -100,6 +107,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   unset_dont_touch [get_nets $nets]
   repair_design
   unset_dont_touch [get_nets *]
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
   set_dont_touch [get_cells port_buffer*]
   connect_supplies
   detailed_placement

@@ -105,7 +105,10 @@ set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # Routed ECO
 set routed_eco 1
 set eco_setup_margin 5
-set eco_hold_margin 6
+# Hold is repaired to 12 ps, since the slew pass after it gives the hold cells on the
+# long wires to the staging SRAMs stronger drivers, which took 15 ps off those paths
+# with the spares in (-3.8 ps at FF with a margin of 6).
+set eco_hold_margin 12
 # Inputs that lost the hold cells at their pins get a small buffer there instead.
 set eco_port_buffer BUFx2_ASAP7_75t_R
 

@@ -34,11 +34,21 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set slow_nets [lsort -unique $slow_nets]
 puts "slew repair: [llength $slow_nets] nets"
+# Nets marked before, such as spare cells' tie nets, are marked again after the repair.
 if {[llength $slow_nets]} {
+  set held_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held_nets $net
+    }
+  }
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets $slow_nets]
   repair_design
   unset_dont_touch [get_nets *]
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
 }
 # Port buffers
 # The tree stage's setup repair can remove an input's own buffer, and eight AHB
