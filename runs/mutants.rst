@@ -26,3 +26,20 @@ outstanding miss, where the specification asks for 1 anyway. ``fill_match[0]`` s
 at 0 needs two live miss entries for one tile, which the miss port never allows. The
 L0's ``tag_valid`` without its reset is cleared by the data stage's reset well within
 the minimum reset length.
+
+The partition's control figure of 18 of 20 is run M1's, at commit ab6db38, an early
+run before the bench gained the checks above. The release run of 1.0 (W16) and the
+partition's run of 1.1 (W23) catch all 20 of its control mutants. The figures of W16,
+W23 and W25 come from their stored sign-off reports.
+
+=====================================  =====================  =====================
+Run                                    Partition              Top
+=====================================  =====================  =====================
+M1, M2 (commit ab6db38)                29 of 30, 18 of 20     23 of 30, 16 of 20
+W16, release 1.0 (clone of 2c30fd2)    29 of 30, 20 of 20     28 of 30, 19 of 20
+W23, W25, release 1.1                  29 of 30, 20 of 20     28 of 30, 19 of 20
+=====================================  =====================  =====================
+
+W16's partition figures are those of both ``shs_part`` and ``shs_part_eco``. The
+record of the top's closure gives 18 of 20 for the partition in run W5. W5's report
+is no longer stored, so that figure could not be checked.

@@ -67,7 +67,7 @@ runs, each SIGNOFF PASS, and every own check: all 19 steps passed
 | Banned cells of the update | none | 0 | 0 |
 | Band overflow at global route (R2) | none | 160 tracks | 98 tracks |
 | Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | the same, reordered on the tree |
-| Mutants caught, partition / top | 85% of 30, 70% of 20 | 29/30, 20/20; 28/30, 19/20 | 29/30, 20/20; 28/30, 19/20 |
+| Mutants caught, partition / top | 85% of 30, 70% of 20 | 29/30, 20/20; 28/30, 19/20 (W16) | 29/30, 20/20 (W23); 28/30, 19/20 (W25) |
 | Throughput, hit latency, miss latency | 980, 14, 8 | 1000, 13, 6 | 1000, 13, 6 |
 
 The hold cells of 1.1 are counted by `make r11-cell-classes`, those of 1.0 by `make
@@ -149,7 +149,7 @@ What is still open:
 | Partition utilization | 54% within two points, routed | 54.0% | 54.0% | `make part-check-routed` |
 | Channels between partitions | at most 12 um | 10.07 um | unchanged | top floorplan check |
 | Band overflow at global route (design review R2) | none | 160 tracks; detailed route clean | not routed again globally | T15 (open) |
-| Mutants (sign-off command) | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 28 of 30, 19 of 20 | the same RTL and bench | W5, W7 |
+| Mutants (sign-off command) | 85% of 30, 70% of 20 | partition 29 of 30, 20 of 20; top 28 of 30, 19 of 20 | the same RTL and bench | W16 |
 | Cells after routing (estimate) | partition 25,000, top 16,000 of its own, 116,000 in all | 36,659; 47,413; 194,049 in all | 36,659; 47,417 | routed DEFs |
 
 Power and IR figures rest on the SRAMs' estimated power and typical-only model, so
