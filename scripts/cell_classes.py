@@ -21,11 +21,12 @@ PORT_BUFFER = "port buffer"
 CLOCK_TREE = "clock tree"
 HCLK_DELAY = "hclk delay"
 SCAN_LOCKUP = "scan lockup"
+SPARE = "spare"
 FLOP = "flop"
 CLOCK_GATE = "clock gate"
 LOGIC = "logic"
 CLASSES = (HOLD, REBUFFER, SETUP_LOGIC, DESIGN_REPAIR, PORT_BUFFER, CLOCK_TREE, HCLK_DELAY,
-           SCAN_LOCKUP, FLOP, CLOCK_GATE, LOGIC)
+           SCAN_LOCKUP, SPARE, FLOP, CLOCK_GATE, LOGIC)
 
 # Cells that the router inserts, by instance name
 INSERTED = (
@@ -37,6 +38,7 @@ INSERTED = (
     (CLOCK_TREE, re.compile(r"clkbuf_\w+|clkload\d+|delaybuf_\w+")),
     (HCLK_DELAY, re.compile(r"hclk_delay\d+")),
     (SCAN_LOCKUP, re.compile(r"scan_lockup_\d+")),
+    (SPARE, re.compile(r"spare_c\d+_[a-z0-9]+(_\d+)?")),
 )
 
 # Names that synthesis gives: its own numbered cells, registers (with the register type
@@ -444,7 +446,9 @@ def summarize(path, lef_paths, macro_pattern):
     return {
         "netlist": path,
         "module": module["name"],
-        "classes": {cls: {"cells": count[cls], "area_um2": round(area[cls], 4)} for cls in CLASSES},
+        # Spares are listed only where the layout has them, so that other tables keep their rows.
+        "classes": {cls: {"cells": count[cls], "area_um2": round(area[cls], 4)} for cls in CLASSES
+                    if cls != SPARE or count[cls]},
         "standard_cells": {"cells": sum(count.values()), "area_um2": round(sum(area.values()), 4)},
         "macros": dict(sorted(macro_count.items())),
         "hold_by_end": {kind: by_end[kind] for kind in ("scan-in", "D", "other")},
