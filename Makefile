@@ -226,15 +226,20 @@ signoff:
 	$(call signoff_verdict,$(SIGNOFF_R11_STEPS))
 
 # CI: chains of steps side by side, each step in its own make run and log
-PART_FLOW_TARGET ?= part-place
-PART_CHECK_TARGET ?= part-check
+# The partition's chain lays out release 1.2's base through placement, on the updated
+# kit that it builds first. A chain that starts with @STEP waits for that step of
+# another chain and fails its own steps unrun when STEP failed, so that the kit's
+# checks never write the kit in a make run of their own beside the layout.
+PART_FLOW_TARGET ?= ci-r12-place
+PART_CHECK_TARGET ?= r12-part-check
 
 CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
-	synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),equivalence,early-shs_part,check-scan-part,check-scan-bad \
+	kit-update,synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),ci-r12-equivalence,ci-r12-early,ci-r12-check-scan-part,ci-r12-check-scan-bad,r12-spare-check-bad \
 	synth-top,early-shs_top,model-tests,cell-report-bad,cell-classes-bad,slack-correlation-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
-	kit-update,kit-check,kit-check-bad
+	@kit-update,kit-check,kit-check-bad
+CI_STEPS = $(filter-out @%,$(subst $(comma), ,$(CI_CHAINS)))
 
 .PHONY: ci ci-step installed
 installed: tools
@@ -243,14 +248,46 @@ installed: tools
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
 	@for chain in $(CI_CHAINS); do \
-	  ( for step in $${chain//,/ }; do $(MAKE) --no-print-directory ci-step STEP=$$step; done ) & \
+	  ( blocked=; \
+	    for step in $${chain//,/ }; do \
+	      if [[ $$step == @* ]]; then \
+	        until [ -e $(BUILD)/ci/$${step#@}.status ]; do sleep 5; done; \
+	        grep -qs '^passed' $(BUILD)/ci/$${step#@}.status || blocked=$${step#@}; \
+	      elif [ -n "$$blocked" ]; then \
+	        echo "failed 0 s, not run as $$blocked failed" > $(BUILD)/ci/$$step.status; \
+	        echo "step $$step: $$(cat $(BUILD)/ci/$$step.status)"; \
+	      else \
+	        $(MAKE) --no-print-directory ci-step STEP=$$step; \
+	      fi; \
+	    done ) & \
 	done; wait
 	@passed=0; failed=0; \
-	for step in $(subst $(comma), ,$(CI_CHAINS)); do \
+	for step in $(CI_STEPS); do \
 	  if grep -qs '^passed' $(BUILD)/ci/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.2's base partition through placement with its spares, each check on the
+# placed database in a folder of its own
+CI_R12_CHECKS := $(R12_CHECKS)/ci
+
+.PHONY: ci-r12-place ci-r12-equivalence ci-r12-early ci-r12-check-scan-part ci-r12-check-scan-bad
+ci-r12-place: $(PART_NETLIST) $(KIT_STAMP)
+	$(MAKE) --no-print-directory $(R12_PART_VARS) part-place $(R12_PART_BUILD)/reports/spares_5_place.txt
+
+ci-r12-check-scan-part ci-r12-check-scan-bad: ci-r12-%:
+	$(MAKE) --no-print-directory $(R12_PART_VARS) CHECKS_BUILD=$(CI_R12_CHECKS) $*
+
+ci-r12-early: $(R12_PART_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/shs_part_r12.toml --early $< --out $(BUILD)/signoff/shs_part_r12.early -j $(SIGNOFF_CORES)
+
+ci-r12-equivalence: $(CI_R12_CHECKS)/equivalence/passed
+$(eval $(call signature,$(CI_R12_CHECKS)/equivalence.sig,$(R12_PART_BUILD)/5_place.v $(PART_NETLIST) $(PART_RTL) \
+	$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS)))
+$(CI_R12_CHECKS)/equivalence/passed: $(CI_R12_CHECKS)/equivalence.sig
+	$(call equivalence,shs_part,$(R12_PART_BUILD)/5_place.v,$(PART_RTL),$(BUILD)/shs_part/synth/stages,$(@D),fakeram7_64x256)
+	touch $@
 
 STEP_DIR ?= $(BUILD)/ci
 

@@ -85,8 +85,8 @@ What is open in 1.1:
 * The sign-off DRC of the top reads a sample of its windows in each run (343 of 1,715
   in W25), as in 1.0.
 * Three mutants survive at the top and one at the partition is set aside, as in 1.0.
-* CI runs release 1.0's partition flow through placement, not 1.1's; `make signoff`
-  runs 1.1's flow.
+* CI runs the partition flow of release 1.2's base through placement, not 1.1's;
+  `make signoff` runs 1.1's flow.
 * The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ### Release 1.0
@@ -168,15 +168,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, in chains side by side: the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels; synthesis of both levels; the
-partition's flow of release 1.0 through detailed placement with its floorplan check;
-an equivalence proof of the placed, scan-stitched partition netlist against the RTL;
-the sign-off command's early constraint checks at both levels; the reference model's
+kit update and then the partition's flow of release 1.2's base through detailed
+placement on the updated kit, with its spare cells, their check and the floorplan
+check; an equivalence proof of that placed, scan-stitched netlist against revision
+1's RTL; the sign-off command's early constraint checks at both levels, the
+partition's with release 1.2's configuration on its placed DEF; the reference model's
 unit tests, which include those of the ECO checks, the kit update, the cell classes
-and the slack correlation; the kit update itself with its capacitance and Liberty
-check; and the project's own checks (cell report, cell classes, slack correlation, IR
-split, four-state reset check, scan shift simulation, kit check), each also run on a
-bad input that must fail. Coverage of 90% of lines and branches is part of the
-coverage step. The flow of release 1.1 is not in CI; `make signoff` runs it.
+and the slack correlation; the kit's capacitance and Liberty check; and the
+project's own checks (cell report, cell classes, slack correlation, IR split,
+four-state reset check, scan shift simulation, kit check, spare check), each also run
+on a bad input that must fail. Coverage of 90% of lines and branches is part of the
+coverage step. The flows of release 1.0 and 1.1 are not in CI; `make signoff-1.0` and
+`make signoff` run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
