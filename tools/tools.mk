@@ -69,10 +69,11 @@ define equivalence
 	  tail -n 15 eqcheck.out; exit $${status:-0}
 endef
 
-# $(call eco_patch,TOP,RTL,OUT,CELLS): an ECO patch synthesized onto the spare mix alone
+# $(call eco_patch,TOP,RTL,OUT,CELLS[,SDC]): an ECO patch synthesized onto the spare mix
+# alone, against the SDC's arrivals where one is given
 define eco_patch
 	@mkdir -p $(dir $(3))
-	ECO_KIT=$(abspath $(KIT_BUILD)/asap7) $(SYNTH) tools/eco_patch.tcl $(1) $(3) $(subst $(space),$(comma),$(strip $(4))) $(2) > $(basename $(3)).log 2>&1 \
+	ECO_KIT=$(abspath $(KIT_BUILD)/asap7) ECO_PATCH_SDC=$(5) $(SYNTH) tools/eco_patch.tcl $(1) $(3) $(subst $(space),$(comma),$(strip $(4))) $(2) > $(basename $(3)).log 2>&1 \
 	  || { tail -n 20 $(basename $(3)).log; echo "ECO patch synthesis of $(1) failed"; exit 1; }
 	@grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(basename $(3)).cells.txt
 endef
