@@ -17,8 +17,8 @@ SPARE_FLOW := flow/spares.tcl scripts/spare_plan.py
 # Every stage signs the whole settings file and the spare scripts, since the spares'
 # settings belong to no stage's section.
 R12_PART_VARS = PART_BUILD=$(R12_PART_BUILD) PART_NETLIST=$(PART_NETLIST) PART_SETTINGS=$(R12_PART_SETTINGS) \
-	PART_SDC=constraints/shs_part_r11.sdc PLATFORM_DIR=$(R12_KIT) PART_KIT_DONT_USE=$(R12_DONT_USE) \
-	PART_SIGNED='$(KIT_STAMP) constraints/shs_part.sdc $(R12_PART_SETTINGS) $(SPARE_FLOW)' PART_CPUS=$(R12_PART_CPUS)
+	PART_SDC=constraints/shs_part_r12_layout.sdc PLATFORM_DIR=$(R12_KIT) PART_KIT_DONT_USE=$(R12_DONT_USE) \
+	PART_SIGNED='$(KIT_STAMP) constraints/shs_part.sdc constraints/shs_part_r11.sdc $(R12_PART_SETTINGS) $(SPARE_FLOW)' PART_CPUS=$(R12_PART_CPUS)
 R12_TOP_VARS = $(R12_PART_VARS) TOP_BUILD=$(R12_TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SETTINGS=$(R12_TOP_SETTINGS) \
 	PLATFORM_DIR=$(R12_KIT) PART_VIEWS=$(R12_PART_BUILD)/views PART_GDS=$(R12_PART_BUILD)/final/shs_part.gds \
 	TOP_KIT_DONT_USE=$(R12_DONT_USE) TOP_SIGNED='$(KIT_STAMP) doc/pins/shs_top_pins.csv $(R12_TOP_SETTINGS) $(SPARE_FLOW)' \

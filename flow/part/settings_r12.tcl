@@ -124,7 +124,7 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 # register has clusters of its own, since a change of a lane's answer puts two gates in
 # front of each of its 16 bits, on paths with about 60 ps to spare, and the lanes'
 # clusters lie up to 60 um away from it.
-set spare_clusters {data 16 compare 10 results 4 datapath 12 grid 10}
+set spare_clusters {data 16 compare 10 results 8 datapath 12 grid 10}
 set spare_region_cells {data {u_data.*} results {u_compare.pass*} compare {u_compare.*} datapath {u_plane.* u_weights.* u_pcf.*}}
 # Each cluster holds the design's own RVT gates and two flops.
 set spare_mix {nand2 2 nand3 1 nand4 1 nor2 2 nor3 1 nor4 1 inv 2 buf2 1 buf4 1 aoi21 1 aoi22 1 oai21 1 oai22 1 xor2 1 xnor2 1 dff 2}
