@@ -29,6 +29,7 @@ include tools/tools.mk
 -include mk/release11.mk
 -include mk/release12.mk
 -include mk/revision2.mk
+-include mk/eco12.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
