@@ -19,7 +19,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=range",
       "+test=modes +then=nan",
       "+test=raw",
       "+test=meet",

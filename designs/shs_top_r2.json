@@ -24,7 +24,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=range",
       "+test=modes +then=nan",
       "+test=raw",
       "+test=meet",

@@ -1902,7 +1902,7 @@ module shs_tb;
       "reset_sclk": test_reset_sclk();
       "reset_hclk": test_reset_hclk();
       "reset_both": test_reset_both();
-      "workload", "latency", "modes", "raw", "meet", "stall", "random", "nan": begin
+      "workload", "latency", "modes", "raw", "meet", "stall", "random", "nan", "range": begin
         configure();
         run_records();
       end

@@ -1382,6 +1382,37 @@ def run_nan(case):
     case.mark(ACT_WAIT_IDLE)
 
 
+def run_range(case):
+    """Planes whose sums leave the 32-bit range at the taps, above and below, on plane 0 and
+    plane 1 of both formats. Every tap must clamp by its whole sum, not by its low word."""
+    rng = case.rng
+    case.mark(ACT_INVALIDATE)
+    case.mark(ACT_L2_MODE, 3, 20, 80)
+    largest = 0x3FFFFFFF
+    smallest = -0x40000000
+    setups = ((0xFFFFFFFF, largest, largest), (0xFFFFFFFF, largest, 0x20000000), (0, smallest, smallest),
+              (0x80000000, smallest, largest), (0x7FFFFFFF, largest, smallest))
+    checker = sum(1 << (8 * y + x) for y in range(8) for x in range(8) if (x + y) % 2)
+    for surface in range(4):
+        fmt = case.desc(surface).fmt
+        for index, (z0, dzdx, dzdy) in enumerate(setups):
+            plane = m.Plane(z0, dzdx, dzdy)
+            other = m.Plane(*setups[(index + 1) % len(setups)])
+            for mode, mask, planes in ((m.MODE_ONE_PLANE, 0, (plane, other)),
+                                       (m.MODE_TWO_PLANE, (1 << 64) - 1, (other, plane)),
+                                       (m.MODE_TWO_PLANE, checker, (plane, other))):
+                tile = case.find_tile(surface)
+                case.make_tile(surface, *tile, mode, meta=m.Metadata(mode, mask, planes))
+                for _ in range(6):
+                    if fmt == m.D24:
+                        refs = [rng.choice((rng.randrange(0x100, 0xFFFFFF00), 0, 0xFFFFFF00)) for _ in range(4)]
+                    else:
+                        refs = [rng.choice((float_bits(rng.uniform(0.01, 0.99)), 0, 0x3F800000)) for _ in range(4)]
+                    case.request(case.quad(surface, *tile, func=rng.randrange(8), mask=0xF, ref=refs,
+                                           border=0.0), gap=rng.choice((0, 0, 2)))
+    case.mark(ACT_WAIT_IDLE)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "latency": (run_latency, 12),
@@ -1396,6 +1427,7 @@ RUNS = {
     "random_1": (run_random, 1),
     "random_2": (run_random, 2),
     "nan": (run_nan, 21),
+    "range": (run_range, 22),
 }
 
 
