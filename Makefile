@@ -119,6 +119,15 @@ SIGNOFF_INPUTS_shs_part_eco ?= $(PART_NETLIST) $(BUILD)/shs_part_eco/final/shs_p
 SIGNOFF_INPUTS_shs_top_eco ?= $(TOP_NETLIST) $(BUILD)/shs_top_eco/final/shs_top.def $(BUILD)/shs_top_eco/final/shs_top.gds \
 	$(BUILD)/shs_part_eco/views/shs_part.lef $(BUILD)/shs_part_eco/views/shs_part_ss.lib
 
+SIGNOFF_INPUTS_shs_part_r12 ?= $(PART_NETLIST) $(BUILD)/shs_part_r12/final/shs_part.def \
+	$(BUILD)/shs_part_r12/final/shs_part.gds
+SIGNOFF_INPUTS_shs_top_r12 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r12/final/shs_top.def $(BUILD)/shs_top_r12/final/shs_top.gds \
+	$(BUILD)/shs_part_r12/views/shs_part.lef $(BUILD)/shs_part_r12/views/shs_part_ss.lib
+SIGNOFF_INPUTS_shs_part_r12_eco ?= $(R2_PART_NETLIST) $(BUILD)/shs_part_r12_eco/final/shs_part.def \
+	$(BUILD)/shs_part_r12_eco/final/shs_part.gds
+SIGNOFF_INPUTS_shs_top_r12_eco ?= $(R2_TOP_NETLIST) $(BUILD)/shs_top_r12_eco/final/shs_top.def \
+	$(BUILD)/shs_top_r12_eco/final/shs_top.gds $(BUILD)/shs_part_r12_eco/views/shs_part.lef \
+	$(BUILD)/shs_part_r12_eco/views/shs_part_ss.lib
 SIGNOFF_INPUTS_shs_part_r11 ?= $(PART_NETLIST) $(BUILD)/shs_part_r11/final/shs_part.def \
 	$(BUILD)/shs_part_r11/final/shs_part.gds
 SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.def $(BUILD)/shs_top_r11/final/shs_top.gds \
@@ -126,10 +135,12 @@ SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.
 
 WHOLE_SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco signoff-shs_part_r11 signoff-shs_top_r11
+WHOLE_SIGNOFF_CONFIGS := shs_part shs_top shs_part_eco shs_top_eco shs_part_r11 shs_top_r11 shs_part_r12 shs_top_r12 \
+	shs_part_r12_eco shs_top_r12_eco
+.PHONY: $(foreach config,$(WHOLE_SIGNOFF_CONFIGS),signoff-$(config))
 SIGNOFF_RUN_FLAGS ?=
 
-signoff-shs_part signoff-shs_top signoff-shs_part_eco signoff-shs_top_eco signoff-shs_part_r11 signoff-shs_top_r11: \
+$(foreach config,$(WHOLE_SIGNOFF_CONFIGS),signoff-$(config)): \
 	signoff-%: $$(SIGNOFF_INPUTS_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(WHOLE_SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS)
 
@@ -182,7 +193,7 @@ SIGNOFF_LAST := ir-split eco-ir-split
 SIGNOFF_STEPS := $(SIGNOFF_BUILDS) $(SIGNOFF_PART_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_LAST)
 WHOLE_SIGNOFF_CORES_LANE ?= 6
 
-# make signoff: release 1.1, laid out on the updated kit, in the same lanes
+# make signoff-1.1: release 1.1, laid out on the updated kit, in the same lanes
 SIGNOFF_R11_BUILDS := kit-update r11-layout
 SIGNOFF_R11_PART_RUNS := signoff-shs_part_r11
 SIGNOFF_R11_TOP_RUNS := signoff-shs_top_r11
@@ -192,6 +203,21 @@ SIGNOFF_R11_CHECKS := r11-part-check r11-part-check-routed r11-part-check-routed
 SIGNOFF_R11_LAST := r11-ir-split
 SIGNOFF_R11_STEPS := $(SIGNOFF_R11_BUILDS) $(SIGNOFF_R11_PART_RUNS) $(SIGNOFF_R11_TOP_RUNS) $(SIGNOFF_R11_CHECKS) \
 	$(SIGNOFF_R11_LAST)
+
+# make signoff: release 1.2, its base layouts with spares and their metal-only ECO of
+# revision 2, in the same lanes. Each top run waits for the partition run of its own
+# configuration.
+SIGNOFF_R12_BUILDS := kit-update r12-layout r2-synth eco12-layout
+SIGNOFF_R12_PART_RUNS := signoff-shs_part_r12 signoff-shs_part_r12_eco
+SIGNOFF_R12_TOP_RUNS := signoff-shs_top_r12 signoff-shs_top_r12_eco
+SIGNOFF_R12_CHECKS := r12-part-check r12-part-check-routed r12-part-check-routed-bad r12-spare-check-bad \
+	r12-check-scan-part r12-check-scan-top check-fourstate r12-cell-reports r12-cell-classes cell-classes-bad \
+	r12-flat-timing r12-equivalence r12-pin-order-check r12-pin-order-check-bad handoff-r12 \
+	eco12-part-arrivals eco12-part-arrivals-bad eco12-flat-timing eco12-check-scan-part eco12-check-scan-top \
+	eco12-cell-reports eco12-equivalence r2-equivalence-bad eco12-spare-use
+SIGNOFF_R12_LAST := r12-ir-split eco12-ir-split
+SIGNOFF_R12_STEPS := $(SIGNOFF_R12_BUILDS) $(SIGNOFF_R12_PART_RUNS) $(SIGNOFF_R12_TOP_RUNS) $(SIGNOFF_R12_CHECKS) \
+	$(SIGNOFF_R12_LAST)
 
 signoff_lane = for step in $(1); do \
 	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
@@ -205,7 +231,7 @@ define signoff_verdict
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 signoff-1.1
 signoff-1.0:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
@@ -217,7 +243,7 @@ signoff-1.0:
 	@$(call signoff_lane,$(SIGNOFF_LAST))
 	$(call signoff_verdict,$(SIGNOFF_STEPS))
 
-signoff:
+signoff-1.1:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_R11_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R11_PART_RUNS)) ) & \
@@ -225,6 +251,16 @@ signoff:
 	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R11_CHECKS)) ) & wait
 	@$(call signoff_lane,$(SIGNOFF_R11_LAST))
 	$(call signoff_verdict,$(SIGNOFF_R11_STEPS))
+
+signoff:
+	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@$(call signoff_lane,$(SIGNOFF_R12_BUILDS))
+	@( $(call signoff_lane,$(SIGNOFF_R12_PART_RUNS)) ) & \
+	  ( $(call signoff_wait,signoff-shs_part_r12); $(call signoff_lane,signoff-shs_top_r12); \
+	    $(call signoff_wait,signoff-shs_part_r12_eco); $(call signoff_lane,signoff-shs_top_r12_eco) ) & \
+	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R12_CHECKS)) ) & wait
+	@$(call signoff_lane,$(SIGNOFF_R12_LAST))
+	$(call signoff_verdict,$(SIGNOFF_R12_STEPS))
 
 # CI: chains of steps side by side, each step in its own make run and log
 # The partition's chain lays out release 1.2's base through placement, on the updated

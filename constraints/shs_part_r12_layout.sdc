@@ -10,3 +10,7 @@ source [file join [file dirname [info script]] shs_part_r11.sdc]
 # register than sign-off asks, by a larger setup uncertainty at its clock pins.
 # Sign-off reads release 1.1's constraints.
 set_clock_uncertainty -setup 100 [get_pins {u_compare.pass*/CLK}]
+
+# The data stage's inexact flags take a gate and the reference bits' added loads, which
+# took up to 100 ps in the same trials, and get the same reserve.
+set_clock_uncertainty -setup 100 [get_pins {u_data.inexact*/CLK}]

@@ -80,7 +80,8 @@ $(eval $(call eco12_level,shs_top,$(ECO12_TOP_BASE),$(ECO12_TOP_BUILD),$(ECO12_T
 
 .PHONY: $(BUILD)/%/work/route_try
 $(BUILD)/%/work/route_try:
-	$(call eco12_run,eco/r12/route.tcl,$(ECO12_TRY_BUILD),ECO_LEFS='$(ECO12_TRY_LEFS)' ECO_LAYERS='$(ECO12_TRY_LAYERS)',route)
+	$(call eco12_run,eco/r12/route.tcl,$(ECO12_TRY_BUILD),ECO_LEFS='$(ECO12_TRY_LEFS)' ECO_LAYERS='$(ECO12_TRY_LAYERS)' \
+	  ECO_LOG=$(ECO12_TRY_BUILD)/logs/route.log,route)
 
 .PHONY: eco12-part eco12-top
 eco12-part: $(ECO12_PART_BUILD)/final/shs_part.def

@@ -83,11 +83,71 @@ foreach name [dict keys $changed] {
   incr unrouted
 }
 puts "nets to route: $unrouted"
+# Held signal nets with wires inside any of the boxes (x0 y0 x1 y1 ... in database units)
+proc held_nets_near {boxes {layers {}}} {
+  set found {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] || [dict exists $::changed $name] || [$net getSigType] ne "SIGNAL" || [string match clknet_* $name]} {
+      continue
+    }
+    set near 0
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[llength $layers]} {
+          set layer [expr {[$box isVia] ? [[[$box getTechVia] getBottomLayer] getName] : [[$box getTechLayer] getName]}]
+          if {$layer ni $layers} {
+            continue
+          }
+        }
+        foreach {x0 y0 x1 y1} $boxes {
+          if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+            set near 1
+            break
+          }
+        }
+        if {$near} break
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 lassign $::env(ECO_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top
 global_route -verbose
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1
+# A spare pin that held wires shut in (DRT-0073) releases the held nets over its cell.
+if {[catch {detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-0073* $message]} {
+    error $message
+  }
+  # The router names the pins in its log, not in the error it returns.
+  set in [open $::env(ECO_LOG)]
+  set log [read $in]
+  close $in
+  set boxes {}
+  foreach {all inst_name} [regexp -all -inline {No access point for (\S+)/\S+} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend boxes [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]
+    }
+  }
+  set neighbours [expr {[llength $boxes] ? [held_nets_near $boxes {M1 M2 M3}] : {}}]
+  if {![llength $neighbours]} {
+    error $message
+  }
+  set out [open $released_file a]
+  puts $out [join $neighbours \n]
+  close $out
+  puts "released for the next try: $neighbours"
+  error "the router found no access to a pin shut in by [llength $neighbours] held nets, which the next try routes again"
+}
 write_def $::env(ECO_OUT)/routed.def
 set list [open $::env(ECO_OUT)/routed_nets.txt w]
 puts $list [join [lsort [dict keys $changed]] \n]
@@ -118,8 +178,19 @@ foreach entry [lrange [split [string map [list "violation type:" \x01] $report] 
 }
 puts "violations: $touching on the changed nets, $standing among held wires and obstructions"
 if {$touching} {
+  # Violations among the changed nets alone release the held nets whose wires lie
+  # within a micron of them, to give the router room.
   if {![llength $neighbours]} {
-    error "the route of the changed nets left violations among them, see $::env(ECO_OUT)/route_drc.rpt"
+    set boxes {}
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      lappend boxes [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
+        [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]
+    }
+    set neighbours [held_nets_near $boxes]
+  }
+  if {![llength $neighbours]} {
+    error "the route of the changed nets left violations among them, with no held net near, see $::env(ECO_OUT)/route_drc.rpt"
   }
   set out [open $released_file a]
   puts $out [join $neighbours \n]
