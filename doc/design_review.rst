@@ -470,3 +470,121 @@ check, and the runs named are in the release record of 1.1.
        pins' wires stay with the partition, and the target is listed as missed.
      - sign-off ``power``, runs Y1 to Y4
      - open. See the release record of 1.1 for the figures.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and makes revision 2 by a metal-only ECO
+(plan, section Release 1.2: spare cells and revision 2). Its plan was reviewed as the
+first one was, and rows U1 to U4 are the review's cases. The trial ECOs X1 to X6 then
+changed the plan four more times, in rows U5 to U8. The whole sign-off runs of the
+release's four configurations have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 16 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - U1
+     - A D32F one-plane tile with request mask 0xF, pixel 0's reference 0x7FC00000
+       and LESS. Clearing the pixel's mask bit at the data stage gives result 0 but
+       ``qres_mask`` 0xE, since that bit also drives the result's mask. On a raw
+       tile it also drops the pixel's line requests, so the L1 traffic and
+       ``RAW_LINES`` change.
+     - high
+     - The mask is left alone. The data stage marks a D32F NaN with grid bits 31
+       and 0 and the inexact flag, and each lane fails GREATER and GEQUAL for a
+       marked reference.
+     - ``nan`` after ``modes`` in the bench of both revisions, with ``qres_mask``,
+       the L1 line requests and ``RAW_LINES`` checked on every tile mode (bench of
+       commit bccd1bb, cases of 50d397f)
+     - not run, sign-off runs pending
+   * - U2
+     - The ``modes`` case holds GEQUAL with pixel 2 at 0x7FC00000 and expects
+       65,535, which revision 2 answers with 0. Nearly every case holds active D32F
+       NaN pixels, and the bench expects ``ID`` 0x53485301, so the ECO's bench, gate
+       simulation and mutants would all fail on revision 1's expectations.
+     - high
+     - Revision 2 gets its own model behaviour, cases (``tests/cases_r2``) and bench
+       expectations. Revision 1's stay unchanged for 1.0, 1.1 and the 1.2 base.
+     - bench, gate simulation, coverage and mutants of the ECO configurations on
+       revision 2, and those of the revision-1 configurations unchanged
+     - not run, sign-off runs pending
+   * - U3
+     - Revision 2 maps to about 130 two-input gates at the data stage and 25 at the
+       lanes. A uniform 2% pool of one gate of each kind per cluster gives about
+       210 NAND, NOR, AOI and OAI gates over the whole core, so the change would
+       take three quarters of them, with little left for its repair.
+     - high
+     - The pool is sized from revision 2 mapped onto the spare mix, at least twice
+       each kind with room for the repair and a second change, denser where
+       function most often changes, with NAND4 and NOR4 in the mix.
+     - spares by cluster and region in the base's record, spares used and left
+       after the ECO (``make eco12-spare-use``)
+     - open, sign-off runs pending. The base holds 56 clusters (1,232 cells) in
+       the partition and 34 (748) at the top, for a change of about 142 gates in
+       the partition and 14 at the top. The spares used and left are not yet
+       counted.
+   * - U4
+     - An incremental detailed route moves neighbouring wires and clock trunks
+       even when they are marked fixed. The frozen check's clock tree compares
+       cells, places and sinks, not wires, and the partition's insertion delay
+       sets the top's early start for all four instances, with flat hold at
+       +10.0 ps at FF.
+     - medium
+     - Only the changed nets are routed, with every other net held as special
+       wiring. The partition's port-register arrivals are compared with the base,
+       and flat timing runs on the ECO top before its sign-off.
+     - ``make eco12-part-arrivals`` and its bad input
+       (``make eco12-part-arrivals-bad``), ``make eco12-flat-timing``
+     - open, sign-off runs pending. The arrivals moved by at most 1.69 ps in trial
+       X6, against 5 ps. Flat timing of the ECO top has not been run.
+   * - U5
+     - The compare register's paths reached spares 60 um or more away in the
+       lanes' clusters: -185.8 ps of setup in X1 and -147.9 ps in X2 with wider
+       forms and weighted distances. Four clusters at the register still left
+       -54.3 ps (X3).
+     - high
+     - The compare register gets clusters of its own, eight in the results region
+       beside ``u_compare.pass``.
+     - trial ECOs X3 to X6, the ECO's timing record (``make eco12-part-timing``)
+     - open, sign-off runs pending. +15.9 ps at SS in X6 by the flow's timing.
+   * - U6
+     - With eight clusters at the register and the AND gate absorbed, the ECO
+       still missed by 45 ps (X4), since the patch's loads on the tap register's
+       QN outputs alone cost 49 ps. A reserve of 40 ps left -10.3 ps (X5).
+     - high
+     - The base partition's layout constraints keep 70 ps more setup than
+       sign-off asks at ``u_compare.pass`` and ``u_data.inexact``. Sign-off reads
+       release 1.1's constraints.
+     - trial X6, the ECO's timing record, the base's and the ECO's whole
+       sign-off runs
+     - open, sign-off runs pending. +15.9 ps at SS and +11.2 ps of hold at FF in
+       X6 by the flow's timing.
+   * - U7
+     - The AND gate in front of each compare register bit drives the D pin with
+       an output too late for two more gates, and a patch behind it cannot meet
+       setup.
+     - high
+     - The partition's patch reads the gate's inputs and does its work on a
+       spare. The old gate stays with its inputs on the nearest tie-low net.
+     - ``make eco12-part``, the ECO's timing record and the equivalence proof
+       against revision 2's RTL (``make eco12-equivalence``)
+     - open, sign-off runs pending. X4 went from -112 ps to -45 ps with the gate
+       absorbed and the patch structured for timing.
+   * - U8
+     - With every other net held, the router cannot close violations beside a
+       held wire, and a spare pin shut in by held wires cannot be reached. X3's
+       route left two markers beside a held net.
+     - medium
+     - A try with such violations releases the held signal nets nearby, never a
+       clock net, and routes them with the changed nets, up to four tries.
+       Violations between held wires and obstructions alone stand as in the base.
+     - the route of ``make eco12-part`` and ``make eco12-top``, the arrival
+       comparison, the ECO's sign-off routing checks
+     - open, sign-off runs pending

@@ -292,6 +292,92 @@ from the start, with about a third of the hold cells of 1.0 (plan, section Relea
 * The block's port budgets are unchanged. Inside it, the partition's inputs now take
   at least 50 ps from the top's side, which the top keeps and flat timing checks.
 
+Release 1.2
+-----------
+
+Release 1.2 has two layouts at each level. The base layout is release 1.1's design
+with spare cells added, laid out from revision 1's netlists with release 1.1's
+floorplan, so its outline, pins and port budgets are those of release 1.1 above.
+``make handoff-r12`` writes its views into ``build/handoff/r12``. The metal-only ECO
+on that base makes revision 2 of the specification, and it changes no cell, pin,
+port or outline.
+
+=============================  ========  ============
+Layout                         Revision  ``ID`` reads
+=============================  ========  ============
+1.0, 1.1 and the 1.2 base      1         0x53485301
+1.2 ECO                        2         0x53485302
+=============================  ========  ============
+
+Bits 7:0 of ``ID`` are the revision, and the section Software below says how the two
+revisions differ for a driver.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells for later metal-only changes, in clusters of 22 RVT
+cells each: two ``NAND2x1``, two ``NOR2x1`` and two ``INVx1``, one each of
+``NAND3x1``, ``NAND4xp75``, ``NOR3x1``, ``NOR4xp75``, ``BUFx2``, ``BUFx4``,
+``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``, two
+``DFFHQNx1`` flops, and a ``TIELOx1`` and a ``TIEHIx1``. None of them is a cell that
+the kit update bans. The clusters of each level are numbered in the order of its
+regions:
+
+=========  ==========  ===============================================  =========  ==========
+Level      Region      Beside                                           Clusters   Names
+=========  ==========  ===============================================  =========  ==========
+partition  data        the data stage (``u_data``)                      16         c00 to c15
+partition  compare     the compare lanes (``u_compare``)                10         c16 to c25
+partition  results     the compare register (``u_compare.pass``)        8          c26 to c33
+partition  datapath    plane evaluation, weights and PCF                12         c34 to c45
+partition  grid        the rest of the core                             10         c46 to c55
+top        dispatch    the dispatcher (``u_dispatch``)                  6          c00 to c05
+top        collector   the result collector (``u_collector``)           6          c06 to c11
+top        registers   the register file and AHB slave                  6          c12 to c17
+top        metadata    the metadata banks (``u_meta``)                  8          c18 to c25
+top        grid        the rest of the band                             8          c26 to c33
+=========  ==========  ===============================================  =========  ==========
+
+That is 1,232 cells in each partition (3.7% of its cells, 161.7 um2) and 748 at the
+top (2.05%, 98.2 um2). A cell is named ``spare_cNN_<kind>_<n>``, for example
+``spare_c30_nor2_1``. Cluster ``cNN`` has its own tie cells ``spare_cNN_tielo`` and
+``spare_cNN_tiehi`` on the nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Every spare
+input other than a flop's clock is on the tie-low net, and every output is open. The gates, ties and tie nets
+are ``dont_touch``.
+
+The spare flops have their data input tied low and their clock on a leaf of the
+ungated ``sclk`` tree, so a change can use them without touching the tree. They are
+on no scan chain, and the chains and their lengths are those given above.
+
+``make r12-layout`` writes the cluster sites to
+``build/shs_part_r12/spares/clusters.csv`` and ``build/shs_top_r12/spares/clusters.csv``
+(cluster, region, and the site's x and y in um), and every spare instance with its
+master, cluster, region and kind to ``spares.csv`` in the same folder. The spare
+record of each level (``reports/spares.rpt`` in its build) gives the cells by cluster
+and region with their area and leakage.
+
+Making a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is the pattern for a later change (``make eco12-part`` and ``make
+eco12-top``). The change is written as a patch in RTL over named points of the base,
+such as register outputs, the old next-state nets at the D pins of the registers
+that change, and ports, with a list that names the base point behind each patch port
+and a constraint file with the arrival at each input. Synthesis maps the patch onto
+the spare mix alone. Its gates are then mapped onto the nearest free spares, working
+from the registers back to the inputs, and the spares' ties are cut. Only the changed
+nets are routed, with every other net, each clock net included, held as special
+wiring, and their wires are spliced into the base's DEF. A held signal net beside
+which the router cannot close, or which shuts in a spare pin, is released and routed
+again, up to four tries. A clock net is never released.
+
+The partition's ECO is made once and all four instances take it. Before the top's
+sign-off, the partition's port-register clock arrivals are compared with the base's
+(``make eco12-part-arrivals``), and flat timing runs on the ECO top with the ECO
+partition (``make eco12-flat-timing``). ``make eco12-spare-use`` counts the spares
+used and left at each level. Each ECO has a sign-off configuration of its own that
+holds it to its base layers, clock tree, ports, pins, pin order and outline.
+
 What is open or rests on estimates
 ----------------------------------
 

@@ -525,3 +525,208 @@ committed tables. Under the notch's south edge the blockages of the layers that 
 no notch pins reach 0.12 um into the L, since the router otherwise ran a wire along the
 edge to a notch pin above an SRAM, inside the outline's spacing.
 
+
+Release 1.2: spare cells and revision 2
+---------------------------------------
+
+Release 1.2 readies both levels for changes after tapeout and then makes one. Each
+level gets a base layout with spare cells, laid out from revision 1's netlists with
+release 1.1's settings (``make r12-layout``, builds ``build/shs_part_r12`` and
+``build/shs_top_r12``), and a metal-only ECO on that base that makes revision 2
+(``make eco12-part`` and ``make eco12-top``, builds ``build/shs_part_r12_eco`` and
+``build/shs_top_r12_eco``). Releases 1.0 and 1.1 keep their own settings, builds and
+configurations.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 compares a D32F NaN reference unordered, and its ``ID`` register reads
+0x53485302 (specification, section Revision 2). The RTL holds both revisions, and the macro
+``SHS_REVISION_2`` picks the second when the RTL is read. The design descriptions of
+revision 2 (``designs/shs_part_r2.json`` and ``designs/shs_top_r2.json``) define it for
+the RTL and for the testbench, which then expects the new ``ID`` value and reads its
+cases from ``tests/cases_r2``. Every other configuration reads revision 1, whose
+synthesized netlists are byte for byte those of release 1.1.
+
+In the partition the data stage marks a D32F NaN (exponent 255, a fraction that is not
+zero, either sign, any tile mode) with grid bits 31 and 0 set and ``inexact`` set, and
+each lane fails GREATER and GEQUAL when it sees that mark. The pixel's mask bit is left
+alone, so ``qres_mask`` and the raw line requests do not change. At the top only the
+read data of an ``ID`` read changes.
+
+A whole level synthesized again moves its total by about as much as any resynthesis
+does, so ``make r2-cost`` also synthesizes the changed modules alone:
+
+==========================  ===============  =========  ===========
+Module                      Cells added      Instances  Cells added
+                            per instance                in all
+==========================  ===============  =========  ===========
+``shs_part_ref_convert``    6                4          24
+``shs_part_compare_lane``   7                16         112
+``shs_top_ahb``             1                1          1
+==========================  ===============  =========  ===========
+
+Spare pool
+~~~~~~~~~~
+
+The pool is sized from revision 2 itself. Mapped onto the spare mix, after its
+structure was chosen for timing, revision 2 takes about 142 gates in the partition
+(120 to 158 over the trial ECOs) and 14 at the top. The pool holds at least twice the
+change's count of each kind, so that a second change of the same size fits after it,
+and leaves room for the repair of the first. As built it has 1,120 spare cells besides
+the ties in the partition and 680 at the top.
+
+Every cluster has the same 22 RVT cells, which follow the design's own gates:
+
+==============================  ===========
+Cell                            Per cluster
+==============================  ===========
+``NAND2x1``, ``NOR2x1``         2 each
+``NAND3x1``, ``NOR3x1``         1 each
+``NAND4xp75``, ``NOR4xp75``     1 each
+``INVx1``                       2
+``BUFx2``, ``BUFx4``            1 each
+``AOI21x1``, ``AOI22x1``        1 each
+``OAI21x1``, ``OAI22x1``        1 each
+``XOR2x1``, ``XNOR2x1``         1 each
+``DFFHQNx1``                    2
+``TIELOx1``, ``TIEHIx1``        1 each
+==============================  ===========
+
+Clusters are denser where function most often changes. In the partition that is the
+data stage, the compare lanes and the compare register, then the datapath rows, and a
+coarse grid covers the rest of the core. At the top the clusters sit beside the
+dispatcher, the collector, the registers with the AHB slave and the metadata banks,
+and a grid runs along the rest of the band. Clusters are numbered in the order of the
+regions below.
+
+=========  ==========  ================================================  ========  =========
+Level      Region      Placed by the cells of                            Clusters  Names
+=========  ==========  ================================================  ========  =========
+partition  data        ``u_data``                                        16        c00 to c15
+partition  compare     ``u_compare`` (the lanes)                         10        c16 to c25
+partition  results     ``u_compare.pass`` (the compare register)         8         c26 to c33
+partition  datapath    ``u_plane``, ``u_weights``, ``u_pcf``             12        c34 to c45
+partition  grid        free core                                         10        c46 to c55
+top        dispatch    ``u_dispatch``                                    6         c00 to c05
+top        collector   ``u_collector``                                   6         c06 to c11
+top        registers   ``u_regs``, ``u_ahb``                             6         c12 to c17
+top        metadata    ``u_meta`` banks                                  8         c18 to c25
+top        grid        free band                                         8         c26 to c33
+=========  ==========  ================================================  ========  =========
+
+=========  ========  ======  ================  ==========  ====================
+Level      Clusters  Cells   Share of cells    Area (um2)  Leakage at TT (nW)
+=========  ========  ======  ================  ==========  ====================
+partition  56        1,232   3.7%              161.7       157.7
+top        34        748     2.05%             98.2        95.8
+=========  ========  ======  ================  ==========  ====================
+
+The spares go in after global placement (``flow/spares.tcl``). Cluster sites are the
+k-means centres of each region's placed cells, and of free sites for the grid
+(``scripts/spare_plan.py``), moved to the nearest free site clear of macros, halos and
+blockages. At the top that keep-out also holds the clusters out of the channels
+between partitions. Each cluster goes into a block of three rows around its site,
+which legalization then settles.
+
+Each cluster has its own tie cells, ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, on the
+nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Every spare input other than a flop's clock
+is tied low and every output is left open, and the tie-high cell waits for a change that needs a 1. The
+cells are named ``spare_cNN_<kind>_<n>`` (``spare_c27_nand2_1``, for example). The two
+flops of a cluster have their data input tied low and their clock on the ungated
+``sclk`` root, so that the tree builder gives them a leaf, and they stay off the scan
+chains. The floorplan check counts them apart from the chains.
+
+Gates, ties and tie nets are ``dont_touch``. The flops are not, because the tree
+builder must connect them. The slew repair of the routed ECO stage clears every net's
+mark, so that stage marks the tie nets again afterwards. Every stage's DEF is checked
+against the list of spares that placement wrote (``scripts/spare_check.py``). A stage
+that lost a spare, changed its master or gave it a cell that the kit update bans loses
+its database, so the next stage never starts on it.
+
+The core and outline are those of release 1.1, and the spares are counted in the
+utilization. Their 161.7 um2 are about one point of the partition's core, and the
+routed partition must stay at 54% within two points (``make r12-part-check-routed``).
+The base partition repairs hold to 12 ps in its routed ECO stage instead of 6 ps,
+because with the spares in, the slew pass gave the hold cells on the long wires to
+the staging SRAMs stronger drivers, which took 15 ps off those paths and left -3.8 ps
+at FF with a margin of 6 ps.
+
+ECO method
+~~~~~~~~~~
+
+The ECO changes wires and vias alone. No cell is added, removed, resized or moved,
+fill included.
+
+Each level's change is written as a patch in RTL (``eco/r12/shs_part_patch.sv`` and
+``eco/r12/shs_top_patch.sv``) over named points of the base: the registers' QN
+outputs, the old next-state nets at the D pins of the changed registers, and top
+ports. Its outputs are the new next states of those registers. Synthesis maps the
+patch onto the spare mix alone, with the old next states arriving late, and keeps
+its modules apart so that each late net meets exactly one two-input gate.
+
+In the partition the D pin of each compare register bit is driven by an AND gate
+whose output arrives too late for two more gates. The patch therefore reads that
+gate's inputs instead (``scripts/eco_absorb.py``) and does its work on a spare. The old
+gate stays in place with its inputs moved to the nearest cluster's tie-low net.
+
+The patch's gates are mapped onto free spares from the registers back to the inputs
+(``eco/r12/edit.tcl``). Each gate takes the free spare nearest the weighted middle of
+its loads and drivers, with the late gates weighted more and placed first, so that a
+cone stays together on its way to its register. A gate may take a wider spare of its
+kind at a cost, with the extra inputs on its last input's net, and an inverter may
+take a NAND or NOR. The mapped spares' ties are cut.
+
+The router moves neighbouring wires and clock trunks on an incremental route even
+when they are marked fixed. The route therefore runs in a scratch session read from
+the patched DEF, in which every other net, every clock net included, is converted to
+special wiring and only the changed nets are routed (``eco/r12/route.tcl``). Their
+wires are then spliced into the base's DEF (``scripts/def_splice.py``). When a try
+leaves violations beside held nets or among the changed nets, or a spare pin is shut
+in by held wires, the held signal nets nearby are released and routed with the
+changed nets in the next try, up to four tries. A clock net is never released.
+Violations between held wires and obstructions alone stand as they do in the base.
+
+The partition's ECO is made once and all four instances take it. Its port-register
+clock arrivals are compared with the base's, both extracted the same way, within
+5 ps (``make eco12-part-arrivals``). Flat timing then runs on the ECO top with the
+ECO partition (``make eco12-flat-timing``) before the top's sign-off. The sign-off
+configurations of the ECO hold each layout to its base with the frozen check's base
+layers, clock tree, ports, pins, pin order and outline, and compare it with the
+resynthesized revision-2 netlist and with revision 2's RTL.
+
+ECO reserve of the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change of a lane's answer puts spare gates and their wires in front of every bit
+of the compare register, and the patch loads the tap register's outputs with one more
+gate each. The base partition's layout constraints
+(``constraints/shs_part_r12_layout.sdc``) therefore keep 70 ps more setup than
+sign-off asks at the compare register and at the data stage's inexact flags, by
+raising the setup uncertainty at the clock pins of ``u_compare.pass`` and
+``u_data.inexact`` from 30 ps to 100 ps. Only the layout reads these constraints. Sign-off reads those of
+release 1.1.
+
+The pool's layout and the reserve came out of six trial ECOs of revision 2, each
+timed by the flow at SS on the changed registers:
+
+=====  ======================================================  ===============
+Trial  Base and ECO                                            Worst setup (ps)
+=====  ======================================================  ===============
+X1     48 clusters, patch mapped for area (122 cells)          -185.8
+X2     wider forms and weighted distances                      -147.9
+X3     52 clusters, 4 of them at the compare register          -54.3
+X4     56 clusters, 8 at the compare register, AND gate        -112, then -45
+       absorbed and the patch structured for timing
+X5     40 ps reserve, and three fixes of the mapping           -10.3
+X6     70 ps reserve at the compare register and the           +15.9
+       inexact flags (the base as built)
+=====  ======================================================  ===============
+
+In X1 and X2 the compare register's paths reached spares 60 um or more away in the
+lanes' clusters, so the register got clusters of its own. X3's route left two markers
+beside a held net, which led to the release of neighbours. In X4 the added loads on
+the tap register's QN outputs alone cost 49 ps, which the mapping cannot avoid, so the
+base keeps a reserve there. X5 also weighted the late cells more, penalized wider
+forms and fixed a lookup in the mapping. In X6 hold reads +11.2 ps at FF, and the
+port-register arrivals moved by at most 1.69 ps.
