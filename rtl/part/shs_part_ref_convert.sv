@@ -37,7 +37,8 @@ module shs_part_ref_convert (
 
 `ifdef SHS_REVISION_2
   // A D32F NaN is marked by grid bits 31 and 0 with inexact, which no other reference
-  // gives. It fails LESS, EQUAL and LEQUAL against every tap, and the lanes fail the rest.
+  // gives. Above every tap it fails LESS, EQUAL and LEQUAL, and the lanes fail GREATER
+  // and GEQUAL for it.
   assign nan = format && (exponent == 8'hFF) && (mantissa != 23'd0);
 `endif
 
