@@ -191,3 +191,20 @@ eco12-spare-use: $(ECO12_PART_BUILD)/final/shs_part.v $(ECO12_TOP_BUILD)/final/s
 	  --csv $(ECO12_CHECKS)/spare_use_shs_part.csv | tee $(ECO12_CHECKS)/spare_use_shs_part.txt
 	python3 scripts/spare_use.py --spares $(ECO12_TOP_BASE)/spares/spares.csv --netlist $(ECO12_TOP_BUILD)/final/shs_top.v \
 	  --csv $(ECO12_CHECKS)/spare_use_shs_top.csv | tee $(ECO12_CHECKS)/spare_use_shs_top.txt
+
+# Pictures of the ECO layouts, drawn by OpenROAD: the spares taken and the nets routed
+OPENROAD ?= openroad
+# $(call eco12_picture,BUILD,LEVEL,LEFS)
+define eco12_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(3)' PICTURE_DEF=$(1)/final/$(2).def PICTURE_PNG=$(abspath $(1))/$(2)_eco.png \
+	  PICTURE_MAP=$(1)/work/eco_map.rpt PICTURE_NETS=$(1)/work/routed_nets.txt \
+	  taskset -c $(ECO12_CPUS) $(OPENROAD) -no_init -exit eco/r12/picture.tcl > $(1)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/picture.log; exit 1; }
+endef
+
+.PHONY: eco12-pictures
+eco12-pictures: $(ECO12_PART_BUILD)/final/shs_part.def $(ECO12_TOP_BUILD)/final/shs_top.def eco/r12/picture.tcl
+	$(call eco12_picture,$(ECO12_PART_BUILD),shs_part,$(ECO12_PART_LEFS))
+	$(call eco12_picture,$(ECO12_TOP_BUILD),shs_top,$(ECO12_TOP_LEFS))
+	convert $(ECO12_PART_BUILD)/shs_part_eco.png -resize 600x doc/images/shs_part_r12_eco.png
+	convert $(ECO12_TOP_BUILD)/shs_top_eco.png -resize 640x doc/images/shs_top_r12_eco.png

@@ -157,6 +157,7 @@ close $list
 # between held wires and obstructions alone was there before the ECO and stays as the
 # base has it, since no held wire moves.
 set touching 0
+set touching_report ""
 set standing 0
 set neighbours {}
 set in [open $::env(ECO_OUT)/route_drc.rpt]
@@ -170,6 +171,7 @@ foreach entry [lrange [split [string map [list "violation type:" \x01] $report] 
     continue
   }
   incr touching
+  append touching_report $entry
   foreach name $nets {
     if {![dict exists $changed $name] && $name ni $neighbours} {
       lappend neighbours $name
@@ -183,7 +185,7 @@ if {$touching} {
   if {![llength $neighbours]} {
     set boxes {}
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $touching_report] {
       lappend boxes [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
         [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]
     }
