@@ -92,6 +92,11 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held_nets $net
   }
 }
+# Settings may hold the slew pass to a limit under the kit's, since sign-off's own
+# extraction can read a net a little slower.
+if {[info exists eco_slew_limit]} {
+  set_max_transition $eco_slew_limit [current_design]
+}
 for {set pass 1} {$pass <= 2} {incr pass} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_eco_slew.spef

@@ -111,6 +111,9 @@ set eco_setup_margin 5
 set eco_hold_margin 12
 # Inputs that lost the hold cells at their pins get a small buffer there instead.
 set eco_port_buffer BUFx2_ASAP7_75t_R
+# Slew is repaired to 310 ps against the limit of 320, since sign-off read one hold
+# cell at 320.4 ps on its own extraction (run W27) where the layout read it under 320.
+set eco_slew_limit 310
 
 # Fill
 # Each threshold voltage needs its own fill, to keep the implant layers whole along a row.
