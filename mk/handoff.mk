@@ -21,12 +21,16 @@ HANDOFF_BUILD_r11_shs_top ?= $(BUILD)/shs_top_r11
 HANDOFF_KIT_r12 ?= $(HANDOFF_KIT_eco)
 HANDOFF_BUILD_r12_shs_part ?= $(BUILD)/shs_part_r12
 HANDOFF_BUILD_r12_shs_top ?= $(BUILD)/shs_top_r12
-HANDOFF_CONFIGS := frozen eco r11 r12
+HANDOFF_KIT_r12eco ?= $(HANDOFF_KIT_eco)
+HANDOFF_BUILD_r12eco_shs_part ?= $(BUILD)/shs_part_r12_eco
+HANDOFF_BUILD_r12eco_shs_top ?= $(BUILD)/shs_top_r12_eco
+HANDOFF_CONFIGS := frozen eco r11 r12 r12eco
 
 # Settings and constraints of each configuration
-handoff_part_settings = flow/part/$(if $(filter r11 r12,$(1)),settings_$(1).tcl,settings.tcl)
-handoff_top_settings = flow/top/$(if $(filter r11 r12,$(1)),settings_$(1).tcl,settings.tcl)
-handoff_part_sdc = constraints/$(if $(filter r11 r12,$(1)),shs_part_r11.sdc,shs_part.sdc)
+handoff_release = $(if $(filter r12eco,$(1)),r12,$(1))
+handoff_part_settings = flow/part/$(if $(filter r11 r12 r12eco,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_top_settings = flow/top/$(if $(filter r11 r12 r12eco,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_part_sdc = constraints/$(if $(filter r11 r12 r12eco,$(1)),shs_part_r11.sdc,shs_part.sdc)
 
 handoff_final = $(HANDOFF_BUILD_$(1)_$(2))/final
 # The corner's own SPEF where the database has one, else its only one
@@ -47,7 +51,7 @@ HANDOFF_DATABASE_shs_top = $(foreach ext,odb def v gds,$(call handoff_final,$(1)
 HANDOFF_KIT_FILES = $(HANDOFF_KIT_$(1))/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(HANDOFF_KIT_$(1))/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeram7_64x28,$(HANDOFF_KIT_$(1))/lef/$(macro).lef $(HANDOFF_KIT_$(1))/lib/NLDM/$(macro).lib) \
-	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12,$(1)),$(KIT_STAMP))
+	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12 r12eco,$(1)),$(KIT_STAMP))
 HANDOFF_SCRIPTS_shs_part := flow/part/setup.tcl flow/part/settings.tcl flow/part/settings_r11.tcl flow/part/settings_r12.tcl \
 	constraints/shs_part.sdc constraints/shs_part_r11.sdc
 HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl flow/top/settings_r11.tcl flow/top/settings_r12.tcl \
@@ -157,10 +161,11 @@ $(foreach config,$(HANDOFF_CONFIGS),$(foreach level,shs_part shs_top,$(eval $(ca
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_part_copies,$(config))))
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_top_views,$(config))))
 
-.PHONY: handoff handoff-r11 handoff-r12
+.PHONY: handoff handoff-r11 handoff-r12 handoff-r12-eco
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/manifest.txt)
 handoff-r11: $(HANDOFF)/r11/shs_part/manifest.txt $(HANDOFF)/r11/shs_top/manifest.txt
 handoff-r12: $(HANDOFF)/r12/shs_part/manifest.txt $(HANDOFF)/r12/shs_top/manifest.txt
+handoff-r12-eco: $(HANDOFF)/r12eco/shs_part/manifest.txt $(HANDOFF)/r12eco/shs_top/manifest.txt
 
 # Pin order tables and port budgets in doc/pins, from the frozen databases
 PIN_DOCS := doc/pins
