@@ -1,0 +1,122 @@
+Release 1.2: spare cells, and revision 2 by a metal-only ECO
+============================================================
+
+Release 1.2 has two layouts at each level. The base is release 1.1's layout of the
+revision-1 netlists with a pool of spare cells; the ECO makes revision 2 of the
+specification on it by changing wires and vias alone. The base is built by ``make
+r12-layout`` (builds ``build/shs_part_r12`` and ``build/shs_top_r12``), the ECO by
+``make eco12-layout`` (``build/shs_part_r12_eco``, ``build/shs_top_r12_eco``).
+Revision 2 itself, its cases and its cost are in the record of revision 2 (runs N1 to
+N8). The figures here come from the commits named with each run.
+
+Spare pool of the base
+----------------------
+
+Revision 2 mapped onto the spare mix is the sizing case. Synthesized onto the mix
+alone, against the arrivals of the old next states, the partition's patch takes 142
+gates (120 to 158 over the trials below) and the top's 14. The pool holds at least
+twice the kinds that the patch uses, so that a second change of the same size fits,
+with the buffers, AOI, OAI, XOR and XNOR left for the repair after it.
+
+Each cluster holds 22 RVT cells: two each of NAND2x1, NOR2x1 and INVx1, one each of
+NAND3x1, NAND4xp75, NOR3x1, NOR4xp75, BUFx2, BUFx4, AOI21x1, AOI22x1, OAI21x1,
+OAI22x1, XOR2x1 and XNOR2x1, two DFFHQNx1 flops on the ungated ``sclk`` tree with
+their D tied low, and a TIELOx1 and a TIEHIx1. Every spare input is tied low through
+its cluster's tie cell, and the outputs are open. The spare check passes after every
+stage of both levels (``scripts/spare_check.py``): no spare is lost, renamed, resized
+or banned. The chains are unchanged, 927 or 928 flops in the partition and 614 or 615
+at the top, with the spare flops off them.
+
+================  ==========================================  ======  =======  ========  ============
+Level             Clusters by region                          Cells   Share    Area um2  Leakage (TT)
+================  ==========================================  ======  =======  ========  ============
+``shs_part``      data 16, compare 10, results 8,             1,232   3.67%    161.7     157.7 nW
+                  datapath 12, grid 10
+``shs_top``       dispatch 6, collector 6, registers 6,       748     2.05%    98.2      95.8 nW
+                  metadata 8, grid 8
+================  ==========================================  ======  =======  ========  ============
+
+The spares by cluster are in each base's ``reports/spares.rpt``, and the pictures
+``doc/images/shs_part_r12_spares.png`` and ``doc/images/shs_top_r12_spares.png`` mark
+the clusters.
+
+Trial ECOs X1 to X6
+-------------------
+
+The first base had no clusters at the compare register and no room kept there, and
+the ECO missed setup on the compare register bits by up to 186 ps. Each trial below
+ran the whole ECO (patch, mapping, route, splice, extraction) on a base in
+``build/r12work``, and the figure is the worst setup slack at SS on the changed
+registers, read by the layout's timer with release 1.1's constraints.
+
+=====  ===========================================================  ==============
+Run    Base and ECO                                                 Setup at SS
+=====  ===========================================================  ==============
+X1     48 clusters, patch mapped for area, nearest spare first      -185.8 ps
+X2     wider spares as smaller gates, weighted places               -147.9 ps
+X3     four clusters at the compare register                        -54.3 ps
+X4     eight there, AND gate absorbed, patch built for the          -112.2, then
+       arrivals                                                     -45.1 ps
+X5     40 ps of setup kept at the compare register                  -10.3 ps
+X6     70 ps kept there and at the inexact flags                    +15.9 ps
+=====  ===========================================================  ==============
+
+The cause was the same throughout. The compare register bits sit at the end of the
+lanes' longest paths, with 45 to 90 ps of setup in 1.1, and any change of a lane's
+answer adds two gates there. X1 to X3 showed that the nearest free spares lay tens of
+microns away, and X4 that reading the tap register's outputs for the NaN mark loads
+those outputs, which start the same paths (+49 ps on ``u_compare.grid[32]``). The
+base therefore keeps 70 ps more setup at the compare register and the inexact flags
+in its layout constraints (``constraints/shs_part_r12_layout.sdc``), and sign-off
+reads release 1.1's. The patch reads the three inputs of the AND gate in front of
+each compare register bit and cuts that gate off, so that the lane's answer meets
+two spare gates in place of one AND and two more.
+
+The ECO of X6, on the base that ``make r12-layout`` builds, is the release's ECO.
+
+The metal-only ECO
+------------------
+
+The partition's patch has 142 gates on spares. It reads the inverted outputs of the
+reference and tap registers, the old next states of the 12 data-stage bits and the
+inputs of 14 AND gates before the 16 compare register bits, and it drives those
+registers' D pins. The 14 absorbed AND gates get their inputs tied to the nearest
+cluster's low tie. 384 nets changed and were routed; no held net had to be released.
+The top's patch has 14 gates (``ahb_hrdata`` bits 0 and 1 take the new ID when an ID
+read is accepted), and 43 nets changed. On an earlier top base its route left
+violations beside held nets on the first try, and the held signal nets within a
+micron of them were routed again on the second; on the release's base none had to
+be. No clock net is ever released.
+
+=============================================  ==============  ==============
+Figure                                         Partition       Top
+=============================================  ==============  ==============
+Patch gates on spares                          142             14
+Spare gates and flops used / left              142 / 978       14 / 666
+Nets routed                                    384             43
+Held nets released                             0               0
+Setup at SS on the changed registers, before   +105.0 ps       --
+and after (layout timer)                       +15.9 ps
+Port-register clock arrivals, largest shift    1.69 ps         --
+=============================================  ==============  ==============
+
+The arrival comparison (``make eco12-part-arrivals``) reads both layouts back from
+their DEFs and extracts them the same way, since the layout's own extraction of the
+base read clock nets up to 1.3 fF apart from one made from its DEF. Its bad input, one
+arrival moved by 5 ps, fails (``make eco12-part-arrivals-bad``).
+
+The project's own equivalence proof of the routed ECO partition against revision 2's
+RTL passes (``make eco12-equivalence``: EQUIVALENT, exit 0).
+
+Whole sign-off runs
+-------------------
+
+Run W27, ``shs_part_r12`` with ``--record`` on the base of commit 86c14bc, failed
+``electrical`` alone: one hold cell (``hold4565``) drove its wire at 320.4 ps against
+the limit of 320 at SS, where the layout's slew pass had read it under the limit. The
+base's routed slew pass now works to 310 ps (``eco_slew_limit``, commit 01ad050),
+which repaired 45 nets in its first pass.
+
+Run W28, ``shs_part_r12`` with ``--record`` on the rebuilt base, ended SIGNOFF PASS:
+28 checks passed, setup +53.6 ps at SS with 5% OCV, hold +8.1 ps, power 14.59 mW at
+TT on the workload, cell area 5,379.8 um2, die 15,985 um2 as in 1.1.
