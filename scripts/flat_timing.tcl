@@ -100,6 +100,7 @@ if {[catch {
   # Each block must have at least FLAT_MIN_ANNOTATED_PCT of its drivers annotated, so that
   # a SPEF read for the wrong block or left out shows as that block's own shortfall.
   set min_annotated $::env(FLAT_MIN_ANNOTATED_PCT)
+  set loadless_pins [dict create]
   sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set fh [open $reports/annotation.txt w]
   puts $fh $text
@@ -114,8 +115,23 @@ if {[catch {
     dict set drivers $block 0
     dict set missing $block 0
   }
+  # An output that drives no load, such as a spare cell's, has no wire to annotate.
+  proc drives_load {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}]
+  }
+  set loadless 0
   foreach pin [get_pins -hierarchical -quiet -filter "direction == output"] {
     if {[get_property $pin is_hierarchical]} continue
+    if {![drives_load $pin]} {
+      incr loadless
+      dict set loadless_pins [get_full_name $pin] 1
+      continue
+    }
     dict incr drivers [block_of [get_full_name $pin]]
   }
   foreach port [get_ports -filter "direction == input"] {
@@ -126,6 +142,10 @@ if {[catch {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count]} {
       incr counted $count
     } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+      if {[dict exists $loadless_pins $pin]} {
+        incr counted -1
+        continue
+      }
       dict incr missing [block_of $pin]
     } elseif {[regexp {^  \S+$} $line]} {
       continue
@@ -136,6 +156,7 @@ if {[catch {
   if {$counted != [tcl::mathop::+ {*}[dict values $missing]]} {
     stop "annotation report counts $counted unannotated drivers but lists [tcl::mathop::+ {*}[dict values $missing]]"
   }
+  note "outputs that drive no load, not counted: $loadless"
   note [format "%-8s %9s %12s %10s" block drivers unannotated annotated]
   foreach block $blocks {
     set total [dict get $drivers $block]

@@ -380,6 +380,70 @@ foreach net [dict values $new_nets] {
   mark_changed $net
 }
 
+# Drive of long patch nets
+# A spare gate of the x1 class that drives loads spread far over the clusters (a mark
+# that clears four compare bits, for one) gets a spare BUFx4 beside it for those loads.
+set drive_reach 20000
+set buffered_nets {}
+foreach net [dict values $new_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [center [$driver getInst]] dx dy
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set reach 0
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] lx ly
+    set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  if {[llength $loads] < 2 || $reach <= $drive_reach} {
+    continue
+  }
+  set best {}
+  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach inst [dict get $free $master] {
+      lassign [center $inst] bx by
+      set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $inst $master]
+      }
+    }
+    if {[llength $best]} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    error "no free spare buffer left for net [$net getName]"
+  }
+  lassign $best distance buffer master
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $buffer]
+  set driven [odb::dbNet_create $block [$net getName]_drive]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      mark_changed [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $driven
+    }
+  }
+  mark_changed $driven
+  lappend buffered_nets "[$net getName] [$buffer getName] [llength $loads] loads [format %.1f [expr {$reach / 1000.0}]] um"
+  dict set mapping buffer_[llength $buffered_nets] [list $buffer $distance {}]
+}
+puts "long nets given a spare buffer: [llength $buffered_nets]"
+foreach line $buffered_nets {
+  puts "  $line"
+}
+
 # Gates whose inputs the patch now reads are cut off: their inputs go to the nearest
 # cluster's low tie, and their outputs drive nothing.
 set tie_cells [lmap inst [$block getInsts] {
