@@ -477,8 +477,8 @@ Release 1.2
 Release 1.2 adds spare cells to both levels and makes revision 2 by a metal-only ECO
 (plan, section Release 1.2: spare cells and revision 2). Its plan was reviewed as the
 first one was, and rows U1 to U4 are the review's cases. The trial ECOs X1 to X6 then
-changed the plan four more times, in rows U5 to U8. The whole sign-off runs of the
-release's four configurations have not been made yet.
+changed the plan four more times, in rows U5 to U8. Runs W28, W30 and W31 pass; the
+top's ECO run W32 is recorded in the release's record.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,8 @@ release's four configurations have not been made yet.
      - ``nan`` after ``modes`` in the bench of both revisions, with ``qres_mask``,
        the L1 line requests and ``RAW_LINES`` checked on every tile mode (bench of
        commit bccd1bb, cases of 50d397f)
-     - not run, sign-off runs pending
+     - passes: the bench of W28 and W30 (revision 1) and of W31 (revision 2), with
+       its gate simulation
    * - U2
      - The ``modes`` case holds GEQUAL with pixel 2 at 0x7FC00000 and expects
        65,535, which revision 2 answers with 0. Nearly every case holds active D32F
@@ -514,7 +515,8 @@ release's four configurations have not been made yet.
        expectations. Revision 1's stay unchanged for 1.0, 1.1 and the 1.2 base.
      - bench, gate simulation, coverage and mutants of the ECO configurations on
        revision 2, and those of the revision-1 configurations unchanged
-     - not run, sign-off runs pending
+     - passes: W31 (revision 2: bench, gate simulation, 30 of 30 and 20 of 20
+       mutants, coverage) and W28, W30 (revision 1)
    * - U3
      - Revision 2 maps to about 130 two-input gates at the data stage and 25 at the
        lanes. A uniform 2% pool of one gate of each kind per cluster gives about
@@ -526,10 +528,9 @@ release's four configurations have not been made yet.
        function most often changes, with NAND4 and NOR4 in the mix.
      - spares by cluster and region in the base's record, spares used and left
        after the ECO (``make eco12-spare-use``)
-     - open, sign-off runs pending. The base holds 56 clusters (1,232 cells) in
-       the partition and 34 (748) at the top, for a change of about 142 gates in
-       the partition and 14 at the top. The spares used and left are not yet
-       counted.
+     - passes. The base holds 56 clusters (1,232 cells) in the partition and 34
+       (748) at the top. The ECO took 148 spares in the partition (972 gates and
+       flops left) and 14 at the top (666 left).
    * - U4
      - An incremental detailed route moves neighbouring wires and clock trunks
        even when they are marked fixed. The frozen check's clock tree compares
@@ -542,8 +543,9 @@ release's four configurations have not been made yet.
        and flat timing runs on the ECO top before its sign-off.
      - ``make eco12-part-arrivals`` and its bad input
        (``make eco12-part-arrivals-bad``), ``make eco12-flat-timing``
-     - open, sign-off runs pending. The arrivals moved by at most 1.69 ps in trial
-       X6, against 5 ps. Flat timing of the ECO top has not been run.
+     - passes. The arrivals moved by at most 1.83 ps, against 5 ps. Flat timing of
+       the ECO top, before its sign-off: setup +24.1 ps at SS, hold +8.2 ps at FF.
+       No held net had to be released on the release's layouts.
    * - U5
      - The compare register's paths reached spares 60 um or more away in the
        lanes' clusters: -185.8 ps of setup in X1 and -147.9 ps in X2 with wider
@@ -553,7 +555,7 @@ release's four configurations have not been made yet.
      - The compare register gets clusters of its own, eight in the results region
        beside ``u_compare.pass``.
      - trial ECOs X3 to X6, the ECO's timing record (``make eco12-part-timing``)
-     - open, sign-off runs pending. +15.9 ps at SS in X6 by the flow's timing.
+     - passes: the ECO partition's setup is +43.5 ps in W31.
    * - U6
      - With eight clusters at the register and the AND gate absorbed, the ECO
        still missed by 45 ps (X4), since the patch's loads on the tap register's
@@ -564,8 +566,7 @@ release's four configurations have not been made yet.
        release 1.1's constraints.
      - trial X6, the ECO's timing record, the base's and the ECO's whole
        sign-off runs
-     - open, sign-off runs pending. +15.9 ps at SS and +11.2 ps of hold at FF in
-       X6 by the flow's timing.
+     - passes: base W28 +53.6 ps, ECO W31 +43.5 ps of setup at SS.
    * - U7
      - The AND gate in front of each compare register bit drives the D pin with
        an output too late for two more gates, and a patch behind it cannot meet
@@ -575,8 +576,8 @@ release's four configurations have not been made yet.
        spare. The old gate stays with its inputs on the nearest tie-low net.
      - ``make eco12-part``, the ECO's timing record and the equivalence proof
        against revision 2's RTL (``make eco12-equivalence``)
-     - open, sign-off runs pending. X4 went from -112 ps to -45 ps with the gate
-       absorbed and the patch structured for timing.
+     - passes: W31 (``equiv``, ``rtl``, ``frozen``) and the project's own proof
+       (EQUIVALENT).
    * - U8
      - With every other net held, the router cannot close violations beside a
        held wire, and a spare pin shut in by held wires cannot be reached. X3's
@@ -587,4 +588,5 @@ release's four configurations have not been made yet.
        Violations between held wires and obstructions alone stand as in the base.
      - the route of ``make eco12-part`` and ``make eco12-top``, the arrival
        comparison, the ECO's sign-off routing checks
-     - open, sign-off runs pending
+     - passes: W31's routing and DRC; trial tops released 22 and 105 held nets,
+       the release's layouts none

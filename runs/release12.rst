@@ -77,7 +77,8 @@ The ECO of X6, on the base that ``make r12-layout`` builds, is the release's ECO
 The metal-only ECO
 ------------------
 
-The partition's patch has 142 gates on spares. It reads the inverted outputs of the
+The partition's patch has 142 gates on spares, and six spare BUFx4 drive its long
+nets (see W29 below). It reads the inverted outputs of the
 reference and tap registers, the old next states of the 12 data-stage bits and the
 inputs of 14 AND gates before the 16 compare register bits, and it drives those
 registers' D pins. The 14 absorbed AND gates get their inputs tied to the nearest
@@ -92,12 +93,13 @@ be. No clock net is ever released.
 Figure                                         Partition       Top
 =============================================  ==============  ==============
 Patch gates on spares                          142             14
-Spare gates and flops used / left              142 / 978       14 / 666
-Nets routed                                    384             43
+Spare buffers on long patch nets               6               0
+Spare gates and flops used / left              148 / 972       14 / 666
+Nets routed                                    390             43
 Held nets released                             0               0
 Setup at SS on the changed registers, before   +105.0 ps       --
-and after (layout timer)                       +15.9 ps
-Port-register clock arrivals, largest shift    1.69 ps         --
+and after (layout timer)                       +22.8 ps
+Port-register clock arrivals, largest shift    1.83 ps         --
 =============================================  ==============  ==============
 
 The arrival comparison (``make eco12-part-arrivals``) reads both layouts back from
@@ -120,3 +122,25 @@ which repaired 45 nets in its first pass.
 Run W28, ``shs_part_r12`` with ``--record`` on the rebuilt base, ended SIGNOFF PASS:
 28 checks passed, setup +53.6 ps at SS with 5% OCV, hold +8.1 ps, power 14.59 mW at
 TT on the workload, cell area 5,379.8 um2, die 15,985 um2 as in 1.1.
+
+Run W29, ``shs_part_r12_eco`` with ``--record`` on the ECO of commit 0b8b55a, failed
+``electrical`` alone, with every other check passing (``frozen`` among them: no cell
+added, removed, resized or moved, 384 nets rerouted; ``equiv`` against the
+resynthesized revision-2 netlist and ``rtl`` against revision 2). Eight spare inputs
+saw up to 357 ps of slew at SS against 320: the NOR4xp75 spares that make each
+pixel's mark drove it to four compare bits up to 66 um apart. The mapping step now
+gives any x1-class spare whose patch net reaches loads over 20 um apart a spare
+BUFx4 beside it (six nets), and the layout's timer then reads no spare pin over 300
+ps. Setup on the changed registers rose to +22.8 ps.
+
+Run W30, ``shs_top_r12`` with ``--record``, ended SIGNOFF PASS: 29 checks passed,
+setup +38.0 ps, hold +11.2 ps, power 108.4 mW at TT with the four partitions of W28,
+cell area 5,854.5 um2. The IR split of W28 and W30 passes: 0.21% + 1.90% = 2.11% on
+VDD and 0.29% + 1.60% = 1.88% on VSS. Flat timing of the base top (``make
+r12-flat-timing``): setup +40.4 ps at SS, hold +7.8 ps at FF, in the functional mode.
+
+Run W31, ``shs_part_r12_eco`` with ``--record`` on the ECO with its six buffers
+(commit 772bc93), ended SIGNOFF PASS: 29 checks passed, ``frozen`` with no
+change of cells and 390 nets rerouted, setup +43.5 ps, hold +8.1 ps, power 14.60 mW.
+Flat timing of the ECO top, run before the top's sign-off as row U4 asks (``make
+eco12-flat-timing``): setup +24.1 ps at SS, hold +8.2 ps at FF, functional mode.

@@ -45,6 +45,36 @@ shs_part_r11,setup_slack_ns,0.06185
 shs_part_r11,synth_cells,28477
 shs_part_r11,timed_endpoints,31126
 shs_part_r11,wire_length_um,287307
+shs_part_r12,bench_hit_latency_cycles,13
+shs_part_r12,bench_miss_added_cycles,6
+shs_part_r12,bench_quads_per_1000_cycles,1000
+shs_part_r12,cell_area_um2,5379.76
+shs_part_r12,core_area_um2,15433.6
+shs_part_r12,die_area_um2,15985.1
+shs_part_r12,excepted_endpoints,0
+shs_part_r12,exceptions,1
+shs_part_r12,hold_slack_ns,0.008096
+shs_part_r12,period_ns,1
+shs_part_r12,power_mw,14.5854
+shs_part_r12,setup_slack_ns,0.05361
+shs_part_r12,synth_cells,28477
+shs_part_r12,timed_endpoints,31126
+shs_part_r12,wire_length_um,287400
+shs_part_r12_eco,bench_hit_latency_cycles,13
+shs_part_r12_eco,bench_miss_added_cycles,6
+shs_part_r12_eco,bench_quads_per_1000_cycles,1000
+shs_part_r12_eco,cell_area_um2,5379.76
+shs_part_r12_eco,core_area_um2,15433.6
+shs_part_r12_eco,die_area_um2,15985.1
+shs_part_r12_eco,excepted_endpoints,0
+shs_part_r12_eco,exceptions,1
+shs_part_r12_eco,hold_slack_ns,0.008094
+shs_part_r12_eco,period_ns,1
+shs_part_r12_eco,power_mw,14.595
+shs_part_r12_eco,setup_slack_ns,0.043488
+shs_part_r12_eco,synth_cells,28440
+shs_part_r12_eco,timed_endpoints,31126
+shs_part_r12_eco,wire_length_um,291707
 shs_top,bench_hit_latency_cycles,13
 shs_top,bench_miss_added_cycles,6
 shs_top,bench_quads_per_1000_cycles,1000
@@ -94,3 +124,19 @@ shs_top_r11,setup_slack_ns,0.039183
 shs_top_r11,synth_cells,18736
 shs_top_r11,timed_endpoints,41354
 shs_top_r11,wire_length_um,1.16293e+06
+shs_top_r12,bench_hit_latency_cycles,13
+shs_top_r12,bench_miss_added_cycles,6
+shs_top_r12,bench_quads_per_1000_cycles,1000
+shs_top_r12,cell_area_um2,5854.54
+shs_top_r12,core_area_um2,169289
+shs_top_r12,die_area_um2,169289
+shs_top_r12,excepted_endpoints,920
+shs_top_r12,exceptions,7
+shs_top_r12,hold_slack_ns,0.011174
+shs_top_r12,max_delays_ns,1
+shs_top_r12,period_ns,1
+shs_top_r12,power_mw,108.396
+shs_top_r12,setup_slack_ns,0.038043
+shs_top_r12,synth_cells,18736
+shs_top_r12,timed_endpoints,41354
+shs_top_r12,wire_length_um,1.13572e+06

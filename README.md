@@ -20,6 +20,74 @@ its ECO in `doc/images/shs_top_eco_routed.png`.
 
 ## Status
 
+### Release 1.2
+
+Release 1.2 adds a pool of spare cells to both levels and then makes revision 2 of the
+specification with it by a metal-only ECO (plan, section Release 1.2). Revision 2
+makes a D32F NaN reference compare unordered and reads ID 0x53485302; it is chosen by
+`SHS_REVISION_2` in the design descriptions `designs/shs_part_r2.json` and
+`designs/shs_top_r2.json`, and revision 1 still synthesizes to the same netlists byte
+for byte. The base layouts (`shs_part_r12`, `shs_top_r12`, `make r12-layout`) are
+release 1.1's layouts of the revision-1 netlists with 56 and 34 clusters of 22 spare
+cells. The ECO (`shs_part_r12_eco`, `shs_top_r12_eco`, `make eco12-layout`) maps
+revision 2's patch, synthesized onto the spare mix, onto free spares and routes only
+the changed nets, with every other net held as special wiring. No cell is added,
+moved or resized. The records are `runs/release12.rst` and `runs/revision2.rst`.
+
+![Routed partition of release 1.2 after its ECO: the spares taken and the nets routed](doc/images/shs_part_r12_eco.png)
+
+Status at the time of writing (layouts of commit 772bc93; runs named):
+Three of the four configurations pass their whole sign-off runs with `--record`:
+`shs_part_r12` in W28, `shs_top_r12` in W30 and `shs_part_r12_eco` in W31, each
+SIGNOFF PASS. W31 holds the ECO partition to its base with `base_layers`,
+`clock_tree`, `ports`, `pins`, `pin_order` and `outline` (no cell added, removed,
+resized or moved; 390 nets rerouted), proves it against the resynthesized revision-2
+netlist (`equiv`) and revision 2's RTL (`rtl`), and runs revision 2's bench at gate
+level. @@W32@@ The own checks pass on the bases and the ECO: flat timing of both tops,
+the IR split of the bases, the port-register arrivals of the ECO partition against
+its base, the project's equivalence proof of the routed ECO partition against
+revision 2, scan shift on all four netlists, the cell reports and classes, the pin
+order and the routed utilization. W27 and W29, the first runs of the base and ECO
+partitions, failed on slew alone, and the record gives the fixes.
+
+| Figure | Limit or target | 1.1 (W23, W25) | 1.2 base (W28, W30) | 1.2 ECO (W31, W32) |
+|---|---|---|---|---|
+| Standard cells, partition / top | -- | 32,028 / 35,661 | 33,545 / 40,651 | the same cells |
+| Spare cells, partition / top | 2% to 4% | -- | 1,232 (3.7%) / 748 (2.0%) | 148 / 14 taken, 972 / 666 gates and flops left |
+| Hold cells, partition / top | -- | 923 / 4,065 | 1,219 / 4,745 | the same cells |
+| Cell area, partition / top | -- | 5,182.9 / 5,392.2 um2 | 5,379.8 / 5,854.5 um2 | the same cells |
+| Spares' leakage at TT, partition / top | -- | -- | 157.7 / 95.8 nW | -- |
+| Power at TT on the workload, partition / top with partitions | -- | 14.13 / 106.06 mW | 14.59 / 108.4 mW | partition 14.60 mW (W31), top @@ECOTOPPOWER@@ |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +61.9 / +39.2 ps | +53.6 / +38.0 ps | +43.5 ps (W31) / @@ECOTOPSETUP@@ |
+| Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 ps (W31) / @@ECOTOPHOLD@@ |
+| Flat timing, functional mode (setup SS / hold FF) | no negative slack | +41.5 / +10.0 ps | +40.4 / +7.8 ps | +24.1 / +8.2 ps |
+| Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | @@ECOIR@@ |
+| Port-register clock arrivals, ECO against base | S4 | -- | -- | largest shift 1.83 ps (5 ps allowed) |
+| Partition utilization, routed | 54% within two points | 54.1% | 55.3% | the same cells |
+| Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same | the same |
+| SLVT share, partition / top | at most 35% | 2.7% / 7.6% | 4.2% / 6.2% | the same cells |
+| Banned cells of the update | none | 0 | 0 | 0 |
+| Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | the same, spare flops off them | shifted on the ECO netlists |
+| Equivalence of the routed partition (own proof) | -- | with revision 1 | with revision 1 (CI, placed) | with revision 2: EQUIVALENT |
+| Mutants, partition / top (revision 1; revision 2) | 85% of 30, 70% of 20 | 29/30, 20/20; 28/30, 19/20 | 30/30, 20/20; 28/30, 19/20 (N runs) | 30/30, 20/20; 28/30, 19/20 |
+
+What is open in 1.2:
+
+* The whole runs with `--release`, and the clean-clone run of `make signoff` for 1.2,
+  have not been run; `make signoff` for 1.2 has not run end to end.
+* The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
+  hold cells that the spares' longer wires took (1,219 against 923) and the stronger
+  slew repair. The spares' own leakage is 0.16 uW.
+* Four held-net releases are possible in the ECO route: none was needed on the
+  release's layouts, but the router released 22 and 105 held signal nets on earlier
+  trial bases of the top (runs X and the record), so "only the changed nets" holds
+  for these layouts, not by construction.
+* The band overflow of row R2 stays open, and the top's DRC reads a sample of its
+  windows in each run, as in 1.1.
+* Three mutants survive at the top in both revisions, as before.
+* CI takes 22 minutes (C5), over its aim of 20.
+* The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
+
 ### Release 1.1
 
 Release 1.1 lays out both levels again from the frozen netlists, on the updated kit
@@ -178,19 +246,29 @@ and the slack correlation; the kit's capacitance and Liberty check; and the
 project's own checks (cell report, cell classes, slack correlation, IR split,
 four-state reset check, scan shift simulation, kit check, spare check), each also run
 on a bad input that must fail. Coverage of 90% of lines and branches is part of the
-coverage step. The flows of release 1.0 and 1.1 are not in CI; `make signoff-1.0` and
-`make signoff` run them.
+coverage step. CI took 22 minutes on four cores in a clean clone (run C5), over its
+aim of 20. The flows after placement and those of releases 1.0 and 1.1 are not in CI;
+`make signoff`, `make signoff-1.1` and `make signoff-1.0` run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.1, about 76 minutes
-    make signoff-1.0      # release 1.0, about two hours
+    make signoff          # release 1.2: both bases, the ECO of revision 2, four whole runs
+    make signoff-1.1      # release 1.1 (commit b5801f9), about 76 minutes
+    make signoff-1.0      # release 1.0 (commit 2c30fd2), about two hours
 
 Each rebuilds its levels from the committed files, runs the whole sign-off runs of
 its configurations and every own check, each step with its own log under
 `build/steps`, and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the
 whole runs release runs.
 
+Release 1.2: `make r12-layout` (the bases with spares, in `build/shs_part_r12` and
+`build/shs_top_r12`), `make r2-synth` and `make r2-cost` (revision 2 synthesized, and
+the cells it adds), `make eco12-layout` (the metal-only ECO of both levels, GDS and
+views), `make eco12-part-arrivals` (port-register clock arrivals against the base),
+`make eco12-equivalence` (the routed ECO partition against revision 2's RTL),
+`make eco12-flat-timing`, `make eco12-spare-use`, `make eco12-pictures`, the checks
+of 1.1 under the prefixes `r12-` and `eco12-`, `make handoff-r12` and
+`make handoff-r12-eco`.
 Release 1.1: `make r11-layout` (both levels on the updated kit, in
 `build/shs_part_r11` and `build/shs_top_r11`), `make r11-flat-timing`,
 `make r11-ir-split`, `make r11-check-scan-part`, `make r11-check-scan-top`,
