@@ -144,3 +144,11 @@ Run W31, ``shs_part_r12_eco`` with ``--record`` on the ECO with its six buffers
 change of cells and 390 nets rerouted, setup +43.5 ps, hold +8.1 ps, power 14.60 mW.
 Flat timing of the ECO top, run before the top's sign-off as row U4 asks (``make
 eco12-flat-timing``): setup +24.1 ps at SS, hold +8.2 ps at FF, functional mode.
+
+Run W32, ``shs_top_r12_eco`` with ``--record``, passed 28 checks, ``frozen``
+(``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``) and
+``slack`` (+38.0 ps, hold +11.2 ps) among them, and failed ``drc`` and ``lvs``: the
+GDS has ``u_part0`` one partition height too high (5.040, 445.500 um). Release 1.0's
+top ECO had the same fault when its GDS was streamed with the kit copy's absolute LEF
+paths (commit ffc84b1), and ``mk/eco12.mk`` streams the ECO top that way. The rule was
+not fixed or run again in this session.

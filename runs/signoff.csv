@@ -140,3 +140,19 @@ shs_top_r12,setup_slack_ns,0.038043
 shs_top_r12,synth_cells,18736
 shs_top_r12,timed_endpoints,41354
 shs_top_r12,wire_length_um,1.13572e+06
+shs_top_r12_eco,bench_hit_latency_cycles,13
+shs_top_r12_eco,bench_miss_added_cycles,6
+shs_top_r12_eco,bench_quads_per_1000_cycles,1000
+shs_top_r12_eco,cell_area_um2,5854.54
+shs_top_r12_eco,core_area_um2,169289
+shs_top_r12_eco,die_area_um2,169289
+shs_top_r12_eco,excepted_endpoints,920
+shs_top_r12_eco,exceptions,7
+shs_top_r12_eco,hold_slack_ns,0.011174
+shs_top_r12_eco,max_delays_ns,1
+shs_top_r12_eco,period_ns,1
+shs_top_r12_eco,power_mw,108.437
+shs_top_r12_eco,setup_slack_ns,0.038043
+shs_top_r12_eco,synth_cells,18694
+shs_top_r12_eco,timed_endpoints,41354
+shs_top_r12_eco,wire_length_um,1.13747e+06

@@ -43,7 +43,12 @@ SIGNOFF PASS. W31 holds the ECO partition to its base with `base_layers`,
 `clock_tree`, `ports`, `pins`, `pin_order` and `outline` (no cell added, removed,
 resized or moved; 390 nets rerouted), proves it against the resynthesized revision-2
 netlist (`equiv`) and revision 2's RTL (`rtl`), and runs revision 2's bench at gate
-level. @@W32@@ The own checks pass on the bases and the ECO: flat timing of both tops,
+level. The top's ECO run W32 passed 28 checks, `frozen` among them, and failed
+`drc` and `lvs` alone: its GDS places the mirrored P0 one partition height too high
+(at 5.040, 445.500 um). It is the fault that the top ECO of release 1.0 had (commit
+ffc84b1): the ECO top is streamed with absolute LEF paths of the kit copy, which the
+1.0 ECO and the r12 top avoid. The stream rule of `mk/eco12.mk` has not been fixed or
+run again, so `shs_top_r12_eco` is not signed off. The own checks pass on the bases and the ECO: flat timing of both tops,
 the IR split of the bases, the port-register arrivals of the ECO partition against
 its base, the project's equivalence proof of the routed ECO partition against
 revision 2, scan shift on all four netlists, the cell reports and classes, the pin
@@ -57,11 +62,11 @@ partitions, failed on slew alone, and the record gives the fixes.
 | Hold cells, partition / top | -- | 923 / 4,065 | 1,219 / 4,745 | the same cells |
 | Cell area, partition / top | -- | 5,182.9 / 5,392.2 um2 | 5,379.8 / 5,854.5 um2 | the same cells |
 | Spares' leakage at TT, partition / top | -- | -- | 157.7 / 95.8 nW | -- |
-| Power at TT on the workload, partition / top with partitions | -- | 14.13 / 106.06 mW | 14.59 / 108.4 mW | partition 14.60 mW (W31), top @@ECOTOPPOWER@@ |
-| Setup at SS with 5% OCV, partition / top | no negative slack | +61.9 / +39.2 ps | +53.6 / +38.0 ps | +43.5 ps (W31) / @@ECOTOPSETUP@@ |
-| Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 ps (W31) / @@ECOTOPHOLD@@ |
+| Power at TT on the workload, partition / top with partitions | -- | 14.13 / 106.06 mW | 14.59 / 108.4 mW | partition 14.60 mW (W31), top 108.44 mW (W32, not signed off) |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +61.9 / +39.2 ps | +53.6 / +38.0 ps | +43.5 ps (W31) / +38.0 ps (W32) |
+| Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 ps (W31) / +11.2 ps (W32) |
 | Flat timing, functional mode (setup SS / hold FF) | no negative slack | +41.5 / +10.0 ps | +40.4 / +7.8 ps | +24.1 / +8.2 ps |
-| Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | @@ECOIR@@ |
+| Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | not run |
 | Port-register clock arrivals, ECO against base | S4 | -- | -- | largest shift 1.83 ps (5 ps allowed) |
 | Partition utilization, routed | 54% within two points | 54.1% | 55.3% | the same cells |
 | Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same | the same |
@@ -73,8 +78,11 @@ partitions, failed on slew alone, and the record gives the fixes.
 
 What is open in 1.2:
 
-* The whole runs with `--release`, and the clean-clone run of `make signoff` for 1.2,
-  have not been run; `make signoff` for 1.2 has not run end to end.
+* `shs_top_r12_eco` is not signed off: W32 failed `drc` and `lvs` on the ECO top's
+  GDS, whose mirrored P0 is streamed one partition height too high (see above).
+* The whole runs with `--release`, the IR split of the ECO, and the clean-clone run
+  of `make signoff` for 1.2 have not been run; `make signoff` for 1.2 has not run end
+  to end.
 * The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
   hold cells that the spares' longer wires took (1,219 against 923) and the stronger
   slew repair. The spares' own leakage is 0.16 uW.
