@@ -49,29 +49,56 @@ def main():
         merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
         layout.read(path, merge)
 
-    # The DEF was read while each block's cell was still empty, so a flipped instance
-    # (P0 is mirrored about the x axis) got its displacement for a cell of no size.
-    # Each instance is moved so that its outline by the LEF starts at its DEF place.
+    # The reader places a flipped instance (P0 is mirrored about the x axis) by the
+    # block's size where it found the block's LEF, and as a cell of no size where it did
+    # not (a relative LEF path counts from the DEF's folder). Each instance is checked
+    # against its DEF place, the lower-left corner of its turned outline, and moved where
+    # the reader took the block to have no size.
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", open(args.def_path).read(), re.M)
+    if units is None:
+        sys.exit(f"stream.py: {args.def_path} gives no UNITS DISTANCE MICRONS")
+    places = {name: [] for name in blocks}
+    text = open(args.def_path).read()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section is None:
+        sys.exit(f"stream.py: {args.def_path} has no COMPONENTS section")
+    for match in re.finditer(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section.group(1)):
+        if match.group(1) in blocks:
+            places[match.group(1)].append(db.DPoint(int(match.group(2)) / int(units.group(1)),
+                                                    int(match.group(3)) / int(units.group(1))))
     sizes = {}
     for path in args.lef:
         for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", open(path).read(), re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size and match.group(1) in blocks:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+
+    def at_place(point, name):
+        return any(abs(point.x - place.x) < 0.0005 and abs(point.y - place.y) < 0.0005 for place in places[name])
+
     for name in blocks:
         if name not in sizes:
             sys.exit(f"stream.py: no SIZE for block {name} in the LEF files")
         width, height = sizes[name]
         outline = db.DBox(0, 0, width, height)
         index = layout.cell(name).cell_index()
+        count = 0
         for instance in list(top.each_inst()):
             if instance.cell_index != index:
                 continue
-            place = instance.dcplx_trans.disp
-            turned = db.DCplxTrans(1.0, instance.dcplx_trans.angle, instance.dcplx_trans.is_mirror(), db.DVector())
+            count += 1
+            trans = instance.dcplx_trans
+            turned = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(), db.DVector())
             corner = (turned * outline).p1
-            instance.dcplx_trans = db.DCplxTrans(1.0, instance.dcplx_trans.angle, instance.dcplx_trans.is_mirror(),
-                                                 place - db.DVector(corner.x, corner.y))
+            if at_place((trans * outline).p1, name):
+                continue
+            if not at_place(db.DPoint(trans.disp.x, trans.disp.y), name):
+                sys.exit(f"stream.py: an instance of {name} at {trans} matches no DEF place")
+            instance.dcplx_trans = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(),
+                                                 trans.disp - db.DVector(corner.x, corner.y))
+        if count != len(places[name]):
+            sys.exit(f"stream.py: {count} instances of {name} in the layout, {len(places[name])} in the DEF")
 
     # Cells merged twice get a suffix, and the checks would no longer know them.
     renamed = sorted(layout.cell(index).name for index in top.called_cells() if "$" in layout.cell(index).name)
