@@ -477,8 +477,9 @@ Release 1.2
 Release 1.2 adds spare cells to both levels and makes revision 2 by a metal-only ECO
 (plan, section Release 1.2: spare cells and revision 2). Its plan was reviewed as the
 first one was, and rows U1 to U4 are the review's cases. The trial ECOs X1 to X6 then
-changed the plan four more times, in rows U5 to U8. Runs W28, W30 and W31 pass; the
-top's ECO run W32 is recorded in the release's record.
+changed the plan four more times, in rows U5 to U8. Runs W28, W30, W31 and W33 pass;
+the top's first ECO run W32 failed on its GDS stream and is recorded in the release's
+record.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +504,8 @@ top's ECO run W32 is recorded in the release's record.
      - ``nan`` after ``modes`` in the bench of both revisions, with ``qres_mask``,
        the L1 line requests and ``RAW_LINES`` checked on every tile mode (bench of
        commit bccd1bb, cases of 50d397f)
-     - passes: the bench of W28 and W30 (revision 1) and of W31 (revision 2), with
-       its gate simulation
+     - passes: the bench of W28 and W30 (revision 1) and of W31 and W33 (revision
+       2), with its gate simulation
    * - U2
      - The ``modes`` case holds GEQUAL with pixel 2 at 0x7FC00000 and expects
        65,535, which revision 2 answers with 0. Nearly every case holds active D32F
@@ -515,8 +516,9 @@ top's ECO run W32 is recorded in the release's record.
        expectations. Revision 1's stay unchanged for 1.0, 1.1 and the 1.2 base.
      - bench, gate simulation, coverage and mutants of the ECO configurations on
        revision 2, and those of the revision-1 configurations unchanged
-     - passes: W31 (revision 2: bench, gate simulation, 30 of 30 and 20 of 20
-       mutants, coverage) and W28, W30 (revision 1)
+     - passes: W31 and W33 (revision 2: bench, gate simulation, coverage, and
+       mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 and 19 of 20 at the
+       top) and W28, W30 (revision 1)
    * - U3
      - Revision 2 maps to about 130 two-input gates at the data stage and 25 at the
        lanes. A uniform 2% pool of one gate of each kind per cluster gives about
@@ -577,7 +579,8 @@ top's ECO run W32 is recorded in the release's record.
      - ``make eco12-part``, the ECO's timing record and the equivalence proof
        against revision 2's RTL (``make eco12-equivalence``)
      - passes: W31 (``equiv``, ``rtl``, ``frozen``) and the project's own proof
-       (EQUIVALENT).
+       (EQUIVALENT). W33 holds the ECO top with its four ECO partitions to revision 2
+       in ``equiv`` and ``rtl``.
    * - U8
      - With every other net held, the router cannot close violations beside a
        held wire, and a spare pin shut in by held wires cannot be reached. X3's
@@ -588,5 +591,5 @@ top's ECO run W32 is recorded in the release's record.
        Violations between held wires and obstructions alone stand as in the base.
      - the route of ``make eco12-part`` and ``make eco12-top``, the arrival
        comparison, the ECO's sign-off routing checks
-     - passes: W31's routing and DRC; trial tops released 22 and 105 held nets,
-       the release's layouts none
+     - passes: the routing and DRC of W31 and W33; trial tops released 22 and 105
+       held nets, the release's layouts none

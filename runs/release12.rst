@@ -150,5 +150,33 @@ Run W32, ``shs_top_r12_eco`` with ``--record``, passed 28 checks, ``frozen``
 ``slack`` (+38.0 ps, hold +11.2 ps) among them, and failed ``drc`` and ``lvs``: the
 GDS has ``u_part0`` one partition height too high (5.040, 445.500 um). Release 1.0's
 top ECO had the same fault when its GDS was streamed with the kit copy's absolute LEF
-paths (commit ffc84b1), and ``mk/eco12.mk`` streams the ECO top that way. The rule was
-not fixed or run again in this session.
+paths (commit ffc84b1), and ``mk/eco12.mk`` streams the ECO top that way.
+
+The cause lies in the top's stream script, ``flow/top/stream.py``. It reads the DEF
+and then moves each instance of a hardened block by the block's turned outline, which
+is right only where the reader took the block to have no size. ``flow/top/top.mk``
+passes the partition's LEF by a relative path, which the reader counts from the DEF's
+folder and does not find: it makes an empty stand-in and places the mirrored P0 at
+(5.040, 236.520 um), and the script moves it to 341.010 um, its right place. The ECO
+top's rule passes an absolute path, the reader finds the LEF and places P0 at 341.010
+um by its size, and the script moved it a second time, to 445.500 um. Commit 9fde14b
+makes the script read each block's places from the DEF and move only an instance that
+stands at its DEF place as a cell of no size; one that matches neither its place nor
+the moved place stops the stream. The 1.2 base top streams from its DEF byte for byte
+as before, and the ECO top now has P0 at (5.040, 341.010 um), as the base has.
+
+Run W33, ``shs_top_r12_eco`` with ``--record`` on the GDS of commit 9fde14b, ended
+SIGNOFF PASS: 30 checks passed, ``drc`` (343 of 1,715 windows, as in every top run)
+and ``lvs`` among them, ``frozen`` (``base_layers``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order``, ``outline``) against the base, ``equiv`` against the
+resynthesized revision-2 netlist, ``rtl`` against revision 2, and the bench, gate
+simulation, coverage and mutants of revision 2. Setup +38.0 ps at SS with 5% OCV,
+hold +11.2 ps, power 108.44 mW at TT with the four partitions of W31, cell area
+5,854.5 um2. The top's worst slacks are the base's: its patch changes only the
+inputs of the two read-data register bits 0 and 1, which are not on the worst paths. The IR split of W31 and W33 (``make eco12-ir-split``)
+passes: 0.210% + 1.895% = 2.106% on VDD and 0.286% + 1.599% = 1.884% on VSS.
+
+The corrected notes on the tools were read again before W33. Each partition view of
+1.2 (base, ECO and hand-off) is written in a run of its own for one corner, from the
+constraints without ``set_driving_cell``, so the fast view does not carry the slow
+corner's delays. No ``tool:`` row stands in ``signoff/pending``.

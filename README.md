@@ -36,37 +36,36 @@ moved or resized. The records are `runs/release12.rst` and `runs/revision2.rst`.
 
 ![Routed partition of release 1.2 after its ECO: the spares taken and the nets routed](doc/images/shs_part_r12_eco.png)
 
-Status at the time of writing (layouts of commit 772bc93; runs named):
-Three of the four configurations pass their whole sign-off runs with `--record`:
-`shs_part_r12` in W28, `shs_top_r12` in W30 and `shs_part_r12_eco` in W31, each
-SIGNOFF PASS. W31 holds the ECO partition to its base with `base_layers`,
-`clock_tree`, `ports`, `pins`, `pin_order` and `outline` (no cell added, removed,
-resized or moved; 390 nets rerouted), proves it against the resynthesized revision-2
-netlist (`equiv`) and revision 2's RTL (`rtl`), and runs revision 2's bench at gate
-level. The top's ECO run W32 passed 28 checks, `frozen` among them, and failed
-`drc` and `lvs` alone: its GDS places the mirrored P0 one partition height too high
-(at 5.040, 445.500 um). It is the fault that the top ECO of release 1.0 had (commit
-ffc84b1): the ECO top is streamed with absolute LEF paths of the kit copy, which the
-1.0 ECO and the r12 top avoid. The stream rule of `mk/eco12.mk` has not been fixed or
-run again, so `shs_top_r12_eco` is not signed off. The own checks pass on the bases and the ECO: flat timing of both tops,
-the IR split of the bases, the port-register arrivals of the ECO partition against
-its base, the project's equivalence proof of the routed ECO partition against
-revision 2, scan shift on all four netlists, the cell reports and classes, the pin
-order and the routed utilization. W27 and W29, the first runs of the base and ECO
-partitions, failed on slew alone, and the record gives the fixes.
+Status at the time of writing (layouts of commit 772bc93, the ECO top's GDS of
+9fde14b; runs named): all four configurations pass their whole sign-off runs with
+`--record`: `shs_part_r12` in W28, `shs_top_r12` in W30, `shs_part_r12_eco` in W31
+and `shs_top_r12_eco` in W33, each SIGNOFF PASS. W31 and W33 hold each ECO level to
+its base with `base_layers`, `clock_tree`, `ports`, `pins`, `pin_order` and `outline`
+(no cell added, removed, resized or moved; 390 nets rerouted in the partition), prove
+it against the resynthesized revision-2 netlist (`equiv`) and revision 2's RTL
+(`rtl`), and run revision 2's bench at gate level. The top's first ECO run, W32,
+failed `drc` and `lvs` alone: the top's stream script moved the mirrored P0 a second
+time where the reader had found the partition's LEF, one partition height too high.
+Commit 9fde14b places each block by its DEF place, and W33 passed on the new GDS. The
+own checks pass on the bases and the ECO: flat timing of both tops, the IR split of
+the bases and of the ECO, the port-register arrivals of the ECO partition against its
+base, the project's equivalence proof of the routed ECO partition against revision 2,
+scan shift on all four netlists, the cell reports and classes, the pin order and the
+routed utilization. W27 and W29, the first runs of the base and ECO partitions, failed
+on slew alone, and the record gives the fixes.
 
-| Figure | Limit or target | 1.1 (W23, W25) | 1.2 base (W28, W30) | 1.2 ECO (W31, W32) |
+| Figure | Limit or target | 1.1 (W23, W25) | 1.2 base (W28, W30) | 1.2 ECO (W31, W33) |
 |---|---|---|---|---|
 | Standard cells, partition / top | -- | 32,028 / 35,661 | 33,545 / 40,651 | the same cells |
 | Spare cells, partition / top | 2% to 4% | -- | 1,232 (3.7%) / 748 (2.0%) | 148 / 14 taken, 972 / 666 gates and flops left |
 | Hold cells, partition / top | -- | 923 / 4,065 | 1,219 / 4,745 | the same cells |
 | Cell area, partition / top | -- | 5,182.9 / 5,392.2 um2 | 5,379.8 / 5,854.5 um2 | the same cells |
 | Spares' leakage at TT, partition / top | -- | -- | 157.7 / 95.8 nW | -- |
-| Power at TT on the workload, partition / top with partitions | -- | 14.13 / 106.06 mW | 14.59 / 108.4 mW | partition 14.60 mW (W31), top 108.44 mW (W32, not signed off) |
-| Setup at SS with 5% OCV, partition / top | no negative slack | +61.9 / +39.2 ps | +53.6 / +38.0 ps | +43.5 ps (W31) / +38.0 ps (W32) |
-| Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 ps (W31) / +11.2 ps (W32) |
+| Power at TT on the workload, partition / top with partitions | -- | 14.13 / 106.06 mW | 14.59 / 108.4 mW | 14.60 / 108.44 mW |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +61.9 / +39.2 ps | +53.6 / +38.0 ps | +43.5 / +38.0 ps |
+| Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 / +11.2 ps |
 | Flat timing, functional mode (setup SS / hold FF) | no negative slack | +41.5 / +10.0 ps | +40.4 / +7.8 ps | +24.1 / +8.2 ps |
-| Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | not run |
+| Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | 0.21 / 1.90 / 2.11% |
 | Port-register clock arrivals, ECO against base | S4 | -- | -- | largest shift 1.83 ps (5 ps allowed) |
 | Partition utilization, routed | 54% within two points | 54.1% | 55.3% | the same cells |
 | Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same | the same |
@@ -78,11 +77,8 @@ partitions, failed on slew alone, and the record gives the fixes.
 
 What is open in 1.2:
 
-* `shs_top_r12_eco` is not signed off: W32 failed `drc` and `lvs` on the ECO top's
-  GDS, whose mirrored P0 is streamed one partition height too high (see above).
-* The whole runs with `--release`, the IR split of the ECO, and the clean-clone run
-  of `make signoff` for 1.2 have not been run; `make signoff` for 1.2 has not run end
-  to end.
+* The whole runs with `--release` and the clean-clone run of `make signoff` for 1.2
+  have not been run to their end at the time of writing.
 * The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
   hold cells that the spares' longer wires took (1,219 against 923) and the stronger
   slew repair. The spares' own leakage is 0.16 uW.
@@ -162,7 +158,7 @@ What is open in 1.1:
   in W25), as in 1.0.
 * Three mutants survive at the top and one at the partition is set aside, as in 1.0.
 * CI runs the partition flow of release 1.2's base through placement, not 1.1's;
-  `make signoff` runs 1.1's flow.
+  `make signoff-1.1` runs 1.1's flow.
 * The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ### Release 1.0
@@ -260,7 +256,7 @@ aim of 20. The flows after placement and those of releases 1.0 and 1.1 are not i
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.2: both bases, the ECO of revision 2, four whole runs
+    make signoff          # release 1.2 (commit 9fde14b): both bases, the ECO of revision 2, four whole runs
     make signoff-1.1      # release 1.1 (commit b5801f9), about 76 minutes
     make signoff-1.0      # release 1.0 (commit 2c30fd2), about two hours
 
