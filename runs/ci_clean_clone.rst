@@ -66,3 +66,7 @@ takes about 12 minutes, most of it the early checks, which took 166 s in a run o
 their own on the same CPUs.
 The whole run takes 22 minutes on four CPUs, over the aim of 20, and its longest chain
 is still the top's bench and mutants, which this change does not touch.
+
+The project's CI ran the same steps on commit 50dbc80 and passed in 547 s, within the
+aim; the 22 minutes of C5 are those of four CPUs of this machine, shared with other
+runs.

@@ -89,7 +89,8 @@ What is open in 1.2:
 * The band overflow of row R2 stays open, and the top's DRC reads a sample of its
   windows in each run, as in 1.1.
 * Three mutants survive at the top in both revisions, as before.
-* CI takes 22 minutes (C5), over its aim of 20.
+* CI took 22 minutes in a local clean clone on four CPUs (C5), over its aim of 20; the
+  project's CI passed on commit 50dbc80 in 547 s.
 * The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ### Release 1.1
@@ -251,7 +252,7 @@ project's own checks (cell report, cell classes, slack correlation, IR split,
 four-state reset check, scan shift simulation, kit check, spare check), each also run
 on a bad input that must fail. Coverage of 90% of lines and branches is part of the
 coverage step. CI took 22 minutes on four cores in a clean clone (run C5), over its
-aim of 20. The flows after placement and those of releases 1.0 and 1.1 are not in CI;
+aim of 20, and the project's CI passed on commit 50dbc80 in 547 s. The flows after placement and those of releases 1.0 and 1.1 are not in CI;
 `make signoff`, `make signoff-1.1` and `make signoff-1.0` run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
