@@ -214,7 +214,7 @@ SIGNOFF_R12_CHECKS := r12-part-check r12-part-check-routed r12-part-check-routed
 	r12-check-scan-part r12-check-scan-top check-fourstate r12-cell-reports r12-cell-classes cell-classes-bad \
 	r12-flat-timing r12-equivalence r12-pin-order-check r12-pin-order-check-bad handoff-r12 \
 	eco12-part-arrivals eco12-part-arrivals-bad eco12-flat-timing eco12-check-scan-part eco12-check-scan-top \
-	eco12-cell-reports eco12-equivalence r2-equivalence-bad eco12-spare-use handoff-r12-eco
+	eco12-cell-reports eco12-cell-classes eco12-equivalence r2-equivalence-bad eco12-spare-use handoff-r12-eco
 SIGNOFF_R12_LAST := r12-ir-split eco12-ir-split
 SIGNOFF_R12_STEPS := $(SIGNOFF_R12_BUILDS) $(SIGNOFF_R12_PART_RUNS) $(SIGNOFF_R12_TOP_RUNS) $(SIGNOFF_R12_CHECKS) \
 	$(SIGNOFF_R12_LAST)

@@ -177,6 +177,18 @@ ECO12_CHECK_VARS = ECO_PART_FINAL=$(ECO12_PART_BUILD)/final ECO_TOP_FINAL=$(ECO1
 eco12-flat-timing eco12-ir-split eco12-check-scan-part eco12-check-scan-top eco12-cell-reports: eco12-%:
 	$(MAKE) --no-print-directory $(ECO12_CHECK_VARS) eco-$*
 
+# Standard cells by origin at each ECO level
+.PHONY: eco12-cell-classes
+eco12-cell-classes: $(ECO12_PART_BUILD)/final/shs_part.v $(ECO12_TOP_BUILD)/final/shs_top.v
+	@mkdir -p $(ECO12_CHECKS)
+	@for level in shs_part shs_top; do \
+	  netlist=$(BUILD)/$${level}_r12_eco/final/$$level.v; \
+	  $(CELL_CLASSES) $$netlist $(CELL_CLASSES_LEFS) --json $(ECO12_CHECKS)/cell_classes_$$level.json \
+	    > $(ECO12_CHECKS)/cell_classes_$$level.txt.new || exit 1; \
+	  mv $(ECO12_CHECKS)/cell_classes_$$level.txt.new $(ECO12_CHECKS)/cell_classes_$$level.txt; \
+	  grep -E '^(hold|setup rebuffer|standard cells) +[0-9]' $(ECO12_CHECKS)/cell_classes_$$level.txt | sed "s/^/$$level: /"; \
+	done
+
 # The project's own equivalence proof of the routed ECO partition against revision 2's
 # RTL, with its chains reordered and its spares in
 .PHONY: eco12-equivalence

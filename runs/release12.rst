@@ -175,6 +175,10 @@ hold +11.2 ps, power 108.44 mW at TT with the four partitions of W31, cell area
 5,854.5 um2. The top's worst slacks are the base's: its patch changes only the
 inputs of the two read-data register bits 0 and 1, which are not on the worst paths. The IR split of W31 and W33 (``make eco12-ir-split``)
 passes: 0.210% + 1.895% = 2.106% on VDD and 0.286% + 1.599% = 1.884% on VSS.
+The cell classes of the ECO netlists (``make eco12-cell-classes``, a target added
+after W33) equal the base's, since the ECO changes no cell: 1,219 hold cells and 1,309
+setup rebuffers of 33,545 cells in the partition, 4,745 and 13,125 of 40,651 at the
+top.
 
 The corrected notes on the tools were read again before W33. Each partition view of
 1.2 (base, ECO and hand-off) is written in a run of its own for one corner, from the
