@@ -164,6 +164,12 @@ r12-pin-order-check:
 	done; \
 	test $$failed -eq 0
 
+# Bad input: release 1.1's, two pins of the partition's north edge traded, on the 1.2
+# base partition's DEF
+.PHONY: r12-pin-order-check-bad
+r12-pin-order-check-bad: $(R12_PART_BUILD)/final/shs_part.def
+	$(MAKE) --no-print-directory r11-pin-order-check-bad R11_PART_BUILD=$(R12_PART_BUILD) R11_CHECKS=$(R12_CHECKS)
+
 # Small copies of the release's pictures for the documents
 .PHONY: r12-pictures
 r12-pictures:
