@@ -59,7 +59,10 @@ $(3)/work/patched.def: $(3)/sig/edit
 	@grep -E '^(patch|spares|mapped|changed nets):' $(3)/logs/edit.log
 
 # A try that leaves violations beside held nets releases them for the next, up to four.
-$(3)/work/routed.def: $(3)/work/patched.def eco/r12/route.tcl $(ECO12_SCRIPTS)
+# Each step from here on is redone when its inputs' content changes, by signature.
+$(eval $(call signature,$(3)/sig/route,$(3)/work/patched.def eco/r12/route.tcl $(ECO12_SCRIPTS) $(KIT_STAMP),\
+	$(PNR_VERSION) $(4) $(5)))
+$(3)/work/routed.def: $(3)/sig/route
 	@rm -f $(3)/work/released_nets.txt
 	@for try in 1 2 3 4; do \
 	  if $(MAKE) --no-print-directory -s $(3)/work/route_try ECO12_TRY_BUILD=$(3) ECO12_TRY_LEFS='$(4)' ECO12_TRY_LAYERS='$(5)'; then \
@@ -67,12 +70,18 @@ $(3)/work/routed.def: $(3)/work/patched.def eco/r12/route.tcl $(ECO12_SCRIPTS)
 	  grep -q '^released for the next try:' $(3)/logs/route.log || exit 1; \
 	done; echo "eco12: the route still left violations after four tries"; exit 1
 
-$(3)/work/final.def: $(3)/work/routed.def scripts/def_splice.py
-	python3 scripts/def_splice.py --patched $(3)/work/patched.def --routed $$< --nets $(3)/work/routed_nets.txt --out $$@
+$(eval $(call signature,$(3)/sig/splice,$(3)/work/patched.def $(3)/work/routed.def $(3)/work/routed_nets.txt \
+	scripts/def_splice.py,splice))
+$(3)/work/final.def: $(3)/sig/splice
+	python3 scripts/def_splice.py --patched $(3)/work/patched.def --routed $(3)/work/routed.def \
+	  --nets $(3)/work/routed_nets.txt --out $$@
 
-$(3)/final/$(1).def $(3)/final/$(1).odb $(3)/final/$(1).v $(3)/final/$(1).spef &: $(3)/work/final.def eco/r12/finish.tcl
+$(eval $(call signature,$(3)/sig/finish,$(3)/work/final.def eco/r12/finish.tcl $(KIT_STAMP),$(PNR_VERSION) $(4)))
+$(3)/final/$(1).def $(3)/final/$(1).odb $(3)/final/$(1).v $(3)/final/$(1).spef &: $(3)/sig/finish
 	$$(call eco12_run,eco/r12/finish.tcl,$(3),ECO_LEFS='$(4)' ECO_DESIGN=$(1) ECO_FINAL=$(abspath $(3))/final \
 	  ECO_RCX=$(ECO12_KIT)/rcx_patterns.rules,finish)
+	@# The copied DEF keeps its source's date: it is dated now, so that make takes the step as done.
+	@touch $(3)/final/$(1).def
 endef
 
 $(eval $(call eco12_level,shs_part,$(ECO12_PART_BASE),$(ECO12_PART_BUILD),$(ECO12_PART_LEFS),M2 M6))
@@ -89,8 +98,10 @@ eco12-top: $(ECO12_TOP_BUILD)/final/shs_top.def
 
 # GDS of the partition, by the layout's own streaming script
 ECO12_PART_GDS_CELLS := $(foreach flavor,R L SL,$(ECO12_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-$(ECO12_PART_BUILD)/final/shs_part.gds: $(ECO12_PART_BUILD)/final/shs_part.def $(PART_FLOW)/stream.py
-	$(KLAYOUT_PYTHON) $(PART_FLOW)/stream.py --def $< --tech $(ECO12_KIT)/KLayout/asap7.lyt \
+$(eval $(call signature,$(ECO12_PART_BUILD)/sig/stream,$(ECO12_PART_BUILD)/final/shs_part.def $(PART_FLOW)/stream.py \
+	$(KIT_STAMP),$(ECO12_PART_LEFS) $(ECO12_PART_GDS_CELLS)))
+$(ECO12_PART_BUILD)/final/shs_part.gds: $(ECO12_PART_BUILD)/sig/stream
+	$(KLAYOUT_PYTHON) $(PART_FLOW)/stream.py --def $(ECO12_PART_BUILD)/final/shs_part.def --tech $(ECO12_KIT)/KLayout/asap7.lyt \
 	  $(foreach lef,$(ECO12_PART_LEFS),--lef $(lef)) $(foreach gds,$(ECO12_PART_GDS_CELLS),--cells $(gds)) \
 	  --black-box 'fakeram7_.*' --out $@ > $(ECO12_PART_BUILD)/logs/stream.log 2>&1 \
 	  || { cat $(ECO12_PART_BUILD)/logs/stream.log; exit 1; }
@@ -116,14 +127,18 @@ ECO12_PART_REGISTERS := u_data.grid u_data.inexact u_compare.pass
 
 # The base is read back from its DEF and extracted as the ECO is, so that both
 # parasitics come the same way.
-$(ECO12_PART_BUILD)/base/final/shs_part.spef: $(ECO12_PART_BASE)/final/shs_part.def eco/r12/finish.tcl
+$(eval $(call signature,$(ECO12_PART_BUILD)/sig/base_finish,$(ECO12_PART_BASE)/final/shs_part.def eco/r12/finish.tcl \
+	$(KIT_STAMP),$(PNR_VERSION) $(ECO12_PART_LEFS)))
+$(ECO12_PART_BUILD)/base/final/shs_part.spef: $(ECO12_PART_BUILD)/sig/base_finish
 	@mkdir -p $(ECO12_PART_BUILD)/base/work
-	cp $< $(ECO12_PART_BUILD)/base/work/final.def
+	cp $(ECO12_PART_BASE)/final/shs_part.def $(ECO12_PART_BUILD)/base/work/final.def
 	$(call eco12_run,eco/r12/finish.tcl,$(ECO12_PART_BUILD)/base,ECO_LEFS='$(ECO12_PART_LEFS)' ECO_DESIGN=shs_part \
 	  ECO_FINAL=$(abspath $(ECO12_PART_BUILD))/base/final ECO_RCX=$(ECO12_KIT)/rcx_patterns.rules,finish)
 
-$(ECO12_PART_BUILD)/timing/%/port_register_arrivals.tsv: $(ECO12_PART_BUILD)/final/shs_part.spef \
-	$(ECO12_PART_BUILD)/base/final/shs_part.spef eco/r12/timing_part.tcl
+$(foreach kind,base eco,$(eval $(call signature,$(ECO12_PART_BUILD)/sig/timing_$(kind),\
+	$(ECO12_PART_BUILD)/$(if $(filter base,$(kind)),base/)final/shs_part.spef eco/r12/timing_part.tcl \
+	$(KIT_STAMP) $(ECO12_PART_SDC) $(PART_FLOW)/setup.tcl $(ECO12_PART_SETTINGS),$(PNR_VERSION) $(ECO12_PART_REGISTERS))))
+$(ECO12_PART_BUILD)/timing/%/port_register_arrivals.tsv: $(ECO12_PART_BUILD)/sig/timing_%
 	$(call eco12_run,eco/r12/timing_part.tcl,$(ECO12_PART_BUILD),$(eco12_part_env) PART_BUILD=$(ECO12_PART_BUILD)/timing/$* \
 	  ECO_TIMING_FINAL=$(ECO12_PART_BUILD)/$(if $(filter base,$*),base/)final ECO_TIMING_OUT=$(abspath $(@D)) \
 	  ECO_TIMING_REGISTERS='$(ECO12_PART_REGISTERS)',timing_$*)
@@ -153,8 +168,11 @@ eco12-part-arrivals-bad: eco12-part-timing
 	@echo "eco12-part-arrivals-bad: the shifted arrival failed as expected"
 
 # GDS of the top, with the ECO partition's merged in
-$(ECO12_TOP_BUILD)/final/shs_top.gds: $(ECO12_TOP_BUILD)/final/shs_top.def $(ECO12_PART_BUILD)/final/shs_part.gds $(TOP_FLOW)/stream.py
-	$(KLAYOUT_PYTHON) $(TOP_FLOW)/stream.py --def $< --tech $(ECO12_KIT)/KLayout/asap7.lyt \
+$(eval $(call signature,$(ECO12_TOP_BUILD)/sig/stream,$(ECO12_TOP_BUILD)/final/shs_top.def \
+	$(ECO12_PART_BUILD)/final/shs_part.gds $(ECO12_PART_BASE)/views/shs_part.lef $(TOP_FLOW)/stream.py $(KIT_STAMP),\
+	$(ECO12_TOP_LEFS) $(ECO12_PART_GDS_CELLS)))
+$(ECO12_TOP_BUILD)/final/shs_top.gds: $(ECO12_TOP_BUILD)/sig/stream
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/stream.py --def $(ECO12_TOP_BUILD)/final/shs_top.def --tech $(ECO12_KIT)/KLayout/asap7.lyt \
 	  $(foreach lef,$(ECO12_TOP_LEFS),--lef $(lef)) $(foreach gds,$(ECO12_PART_GDS_CELLS),--cells $(gds)) \
 	  --block shs_part=$(ECO12_PART_BUILD)/final/shs_part.gds --black-box 'fakeram7_.*' --out $@ \
 	  > $(ECO12_TOP_BUILD)/logs/stream.log 2>&1 || { cat $(ECO12_TOP_BUILD)/logs/stream.log; exit 1; }
