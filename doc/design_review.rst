@@ -477,7 +477,8 @@ Release 1.2
 Release 1.2 adds spare cells to both levels and makes revision 2 by a metal-only ECO
 (plan, section Release 1.2: spare cells and revision 2). Its plan was reviewed as the
 first one was, and rows U1 to U4 are the review's cases. The trial ECOs X1 to X6 then
-changed the plan four more times, in rows U5 to U8. Runs W28, W30, W31 and W33 pass;
+changed the plan four more times, in rows U5 to U8, and the release runs found the
+faults of rows U9 and U10. Runs W28, W30, W31 and W33 pass;
 the top's first ECO run W32 failed on its GDS stream and is recorded in the release's
 record.
 
@@ -593,3 +594,28 @@ record.
        comparison, the ECO's sign-off routing checks
      - passes: the routing and DRC of W31 and W33; trial tops released 22 and 105
        held nets, the release's layouts none
+   * - U9
+     - The ECO top's GDS put the mirrored P0 one partition height too high (W32,
+       ``drc`` and ``lvs``). The stream script moved each flipped block by its
+       outline, which is right only where the layout reader had not found the
+       block's LEF; the ECO top's rule names the LEF by an absolute path, which the
+       reader finds.
+     - high
+     - The script reads each block's places from the DEF and moves only an instance
+       that stands at its place as a cell of no size. An instance that matches
+       neither stops the stream.
+     - sign-off ``drc`` and ``lvs`` of the ECO top, and the base top streamed again
+       byte for byte
+     - passes: W33 and the release run of W34.
+   * - U10
+     - ``make signoff`` for 1.2 named ``r12-pin-order-check-bad`` with no rule behind
+       it (W34, one failed step), and ``eco12-cell-classes`` was not in it. The
+       ECO's finish step was redone on each call, since its copied DEF kept an older
+       date.
+     - low
+     - The rule and the step are added; the ECO's later steps depend on their inputs'
+       content by signature.
+     - both steps in the clone of W34 at commit b470a69; ``make eco12-layout`` twice
+       in that clone at f0cf911
+     - passes alone; the whole ``make signoff`` has not run again on the fixed
+       commit.

@@ -173,8 +173,8 @@ resynthesized revision-2 netlist, ``rtl`` against revision 2, and the bench, gat
 simulation, coverage and mutants of revision 2. Setup +38.0 ps at SS with 5% OCV,
 hold +11.2 ps, power 108.44 mW at TT with the four partitions of W31, cell area
 5,854.5 um2. The top's worst slacks are the base's: its patch changes only the
-inputs of the two read-data register bits 0 and 1, which are not on the worst paths. The IR split of W31 and W33 (``make eco12-ir-split``)
-passes: 0.210% + 1.895% = 2.106% on VDD and 0.286% + 1.599% = 1.884% on VSS.
+inputs of the two read-data register bits 0 and 1, which are not on the worst
+paths. The IR split of W31 and W33 (``make eco12-ir-split``) passes: 0.210% + 1.895% = 2.106% on VDD and 0.286% + 1.599% = 1.884% on VSS.
 The cell classes of the ECO netlists (``make eco12-cell-classes``, a target added
 after W33) equal the base's, since the ECO changes no cell: 1,219 hold cells and 1,309
 setup rebuffers of 33,545 cells in the partition, 4,745 and 13,125 of 40,651 at the
@@ -184,3 +184,44 @@ The corrected notes on the tools were read again before W33. Each partition view
 1.2 (base, ECO and hand-off) is written in a run of its own for one corner, from the
 constraints without ``set_driving_cell``, so the fast view does not carry the slow
 corner's delays. No ``tool:`` row stands in ``signoff/pending``.
+
+Run W34: make signoff in a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release`` ran in a fresh clone of commit 9fde14b,
+with an empty HOME and its own build folder, from 16:39 to 18:50 UTC (7,849 s). It
+ended ``signoff: 35 steps, 1 failed``. The excerpt of its logs is
+``runs/excerpts/W34_make_signoff.txt``.
+
+* **Builds.** The kit update took 18 s, both base layouts 682 s, revision 2's
+  synthesis 11 s and both ECO levels 62 s. Every layout came out byte for byte equal
+  to those of W28, W30, W31 and W33, compared by checksum: the DEF, netlist and GDS of
+  each base and each ECO level.
+* **Release runs.** All four ended SIGNOFF PASS as release runs: ``shs_part_r12`` (28
+  checks passed, 1,347 s), ``shs_part_r12_eco`` (29, 1,146 s), ``shs_top_r12`` (29,
+  2,945 s) and ``shs_top_r12_eco`` (30, 2,768 s). Their slack, power and area equal
+  the ``--record`` runs'. ``lock`` is not applicable in the clone, since no lock lies
+  beside it; ``signoff lock`` passes in the working tree, where W28 to W33 ran it.
+* **Own checks.** Passed: the floorplan checks and the routed utilization with its bad
+  input, the spare check's bad input, scan shift on all four netlists, the four-state
+  check, the cell reports and classes with the bad netlist, flat timing of both tops
+  (base +40.4 ps setup at SS and +7.8 ps hold at FF; ECO +24.1 ps and +8.2 ps), the
+  equivalence proofs of the routed base partition against revision 1 and of the
+  routed ECO partition against revision 2, the bad input of revision 2's proof, the
+  port-register arrivals and their bad input, the spares used and left, the pin order
+  of the base, both hand-offs, and the IR split of the bases and of the ECO (2.106% on
+  VDD, 1.884% on VSS, each).
+* **The failed step.** ``r12-pin-order-check-bad`` stood in the step list of ``make
+  signoff`` with no rule behind it, and make stopped at once. Commit b470a69 adds the
+  rule: release 1.1's bad input, two pins of the partition's north edge traded, on the
+  1.2 base partition's DEF. ``make eco12-cell-classes`` (commit 5f19f72) was not in the
+  list of 9fde14b. After W34, both ran as steps in the same clone at commit b470a69 and
+  passed: the traded DEF failed on both pins as it must, and the ECO's cell classes
+  equal the base's. The whole target was not run again.
+
+Commit f0cf911 then made the ECO's route, splice, finish, stream, base extraction and
+arrival timing steps depend on the content of their inputs by signature; its finish
+step had been redone on each call, since the DEF it copies keeps its source's date. In
+the clone at f0cf911, ``make eco12-layout eco12-part-arrivals`` redid those steps once
+and wrote every ECO DEF, netlist, GDS and parasitics file byte for byte as W34 had; a
+second call redid nothing.

@@ -54,6 +54,13 @@ scan shift on all four netlists, the cell reports and classes, the pin order and
 routed utilization. W27 and W29, the first runs of the base and ECO partitions, failed
 on slew alone, and the record gives the fixes.
 
+`make signoff SIGNOFF_RUN_FLAGS=--release` ran in a fresh clone of commit 9fde14b
+(run W34, 131 minutes). It rebuilt every layout of 1.2 byte for byte, and all four
+release runs ended SIGNOFF PASS (`lock` not applicable in the clone, which has no lock
+beside it). It ended with 35 steps and 1 failed: `r12-pin-order-check-bad` had no
+rule. Commit b470a69 adds it, and it passed afterwards in the same clone, with
+`make eco12-cell-classes` (commit 5f19f72); the whole target was not run again.
+
 | Figure | Limit or target | 1.1 (W23, W25) | 1.2 base (W28, W30) | 1.2 ECO (W31, W33) |
 |---|---|---|---|---|
 | Standard cells, partition / top | -- | 32,028 / 35,661 | 33,545 / 40,651 | the same cells |
@@ -77,8 +84,9 @@ on slew alone, and the record gives the fixes.
 
 What is open in 1.2:
 
-* The whole runs with `--release` and the clean-clone run of `make signoff` for 1.2
-  have not been run to their end at the time of writing.
+* The clean-clone run W34 of `make signoff` ended with one failed step out of 35 (a
+  missing rule, since added and passed alone); `make signoff` has not run end to end
+  on the commit that adds it.
 * The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
   hold cells that the spares' longer wires took (1,219 against 923) and the stronger
   slew repair. The spares' own leakage is 0.16 uW.
