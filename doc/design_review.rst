@@ -478,7 +478,8 @@ Release 1.2 adds spare cells to both levels and makes revision 2 by a metal-only
 (plan, section Release 1.2: spare cells and revision 2). Its plan was reviewed as the
 first one was, and rows U1 to U4 are the review's cases. The trial ECOs X1 to X6 then
 changed the plan four more times, in rows U5 to U8, and the release runs found the
-faults of rows U9 and U10. Runs W28, W30, W31 and W33 pass;
+faults of rows U9 and U10. Runs W28, W30, W31 and W33 pass, and W35 passes as a
+release;
 the top's first ECO run W32 failed on its GDS stream and is recorded in the release's
 record.
 
@@ -616,6 +617,5 @@ record.
      - The rule and the step are added; the ECO's later steps depend on their inputs'
        content by signature.
      - both steps in the clone of W34 at commit b470a69; ``make eco12-layout`` twice
-       in that clone at f0cf911
-     - passes alone; the whole ``make signoff`` has not run again on the fixed
-       commit.
+       in that clone at f0cf911; the whole ``make signoff`` in W35
+     - passes: W35, 36 steps and none failed.

@@ -225,3 +225,23 @@ step had been redone on each call, since the DEF it copies keeps its source's da
 the clone at f0cf911, ``make eco12-layout eco12-part-arrivals`` redid those steps once
 and wrote every ECO DEF, netlist, GDS and parasitics file byte for byte as W34 had; a
 second call redid nothing.
+
+Run W35: make signoff again, on the fixed commit
+------------------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--release`` ran again in a fresh clone of commit
+4345e1e (the design and flow files of f0cf911 with the record of W34), with an empty
+HOME and its own build folder, from 19:05 to 21:02 UTC (7,019 s). It ended
+``signoff: 36 steps, 0 failed``. The excerpt of its logs is
+``runs/excerpts/W35_make_signoff.txt``.
+
+* Every layout of 1.2 came out byte for byte equal to those of W28 to W34: the DEF,
+  netlist and GDS of both bases and both ECO levels.
+* The four release runs ended SIGNOFF PASS: ``shs_part_r12`` (28 checks passed),
+  ``shs_part_r12_eco`` (29), ``shs_top_r12`` (29) and ``shs_top_r12_eco`` (30), with
+  the slack, power and area of the ``--record`` runs. ``lock`` is not applicable in the
+  clone, as in W34.
+* Every own check passed, ``r12-pin-order-check-bad`` and ``eco12-cell-classes``
+  among them. Flat timing: base +40.4 ps of setup at SS and +7.8 ps of hold at FF, ECO
+  +24.1 ps and +8.2 ps. IR split of the bases and of the ECO: 2.106% on VDD and 1.884%
+  on VSS.

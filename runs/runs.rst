@@ -64,4 +64,4 @@ Records
 * `Slack correlation of release 1.0 <slack_correlation.rst>`_ (run Q1)
 * `Release 1.1 <release11.rst>`_ (runs A1 to A8, G1 to G7, Y1 to Y4, W17 to W26)
 * `Revision 2 in the RTL, the model and the bench <revision2.rst>`_ (runs N1 to N8)
-* `Release 1.2 <release12.rst>`_ (runs X1 to X6, W27 to W34)
+* `Release 1.2 <release12.rst>`_ (runs X1 to X6, W27 to W35)

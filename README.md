@@ -37,8 +37,8 @@ moved or resized. The records are `runs/release12.rst` and `runs/revision2.rst`.
 ![Routed partition of release 1.2 after its ECO: the spares taken and the nets routed](doc/images/shs_part_r12_eco.png)
 
 Status at the time of writing (layouts of commit 772bc93, the ECO top's GDS of
-9fde14b; runs named): all four configurations pass their whole sign-off runs with
-`--record`: `shs_part_r12` in W28, `shs_top_r12` in W30, `shs_part_r12_eco` in W31
+9fde14b, rebuilt byte for byte from commit 4345e1e in W35; runs named): all four
+configurations pass their whole sign-off runs with `--record`: `shs_part_r12` in W28, `shs_top_r12` in W30, `shs_part_r12_eco` in W31
 and `shs_top_r12_eco` in W33, each SIGNOFF PASS. W31 and W33 hold each ECO level to
 its base with `base_layers`, `clock_tree`, `ports`, `pins`, `pin_order` and `outline`
 (no cell added, removed, resized or moved; 390 nets rerouted in the partition), prove
@@ -54,12 +54,12 @@ scan shift on all four netlists, the cell reports and classes, the pin order and
 routed utilization. W27 and W29, the first runs of the base and ECO partitions, failed
 on slew alone, and the record gives the fixes.
 
-`make signoff SIGNOFF_RUN_FLAGS=--release` ran in a fresh clone of commit 9fde14b
-(run W34, 131 minutes). It rebuilt every layout of 1.2 byte for byte, and all four
-release runs ended SIGNOFF PASS (`lock` not applicable in the clone, which has no lock
-beside it). It ended with 35 steps and 1 failed: `r12-pin-order-check-bad` had no
-rule. Commit b470a69 adds it, and it passed afterwards in the same clone, with
-`make eco12-cell-classes` (commit 5f19f72); the whole target was not run again.
+`make signoff SIGNOFF_RUN_FLAGS=--release` ran in a fresh clone of commit 4345e1e
+(run W35, 117 minutes) and passed all 36 steps (`signoff: 36 steps, 0 failed`). It
+rebuilt every layout of 1.2 byte for byte, and all four release runs ended SIGNOFF
+PASS (`lock` not applicable in the clone, which has no lock beside it; `signoff lock`
+passes in the working tree). An earlier clean-clone run of 9fde14b, W34, failed one
+step of 35, `r12-pin-order-check-bad`, which had no rule; commit b470a69 adds it.
 
 | Figure | Limit or target | 1.1 (W23, W25) | 1.2 base (W28, W30) | 1.2 ECO (W31, W33) |
 |---|---|---|---|---|
@@ -79,14 +79,11 @@ rule. Commit b470a69 adds it, and it passed afterwards in the same clone, with
 | SLVT share, partition / top | at most 35% | 2.7% / 7.6% | 4.2% / 6.2% | the same cells |
 | Banned cells of the update | none | 0 | 0 | 0 |
 | Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | the same, spare flops off them | shifted on the ECO netlists |
-| Equivalence of the routed partition (own proof) | -- | with revision 1 | with revision 1 (CI, placed) | with revision 2: EQUIVALENT |
+| Equivalence of the routed partition (own proof) | -- | with revision 1 | with revision 1: EQUIVALENT (W35; CI on the placed netlist) | with revision 2: EQUIVALENT (W35) |
 | Mutants, partition / top (revision 1; revision 2) | 85% of 30, 70% of 20 | 29/30, 20/20; 28/30, 19/20 | 30/30, 20/20; 28/30, 19/20 (N runs) | 30/30, 20/20; 28/30, 19/20 |
 
 What is open in 1.2:
 
-* The clean-clone run W34 of `make signoff` ended with one failed step out of 35 (a
-  missing rule, since added and passed alone); `make signoff` has not run end to end
-  on the commit that adds it.
 * The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
   hold cells that the spares' longer wires took (1,219 against 923) and the stronger
   slew repair. The spares' own leakage is 0.16 uW.
@@ -265,7 +262,7 @@ aim of 20, and the project's CI passed on commit 50dbc80 in 547 s. The flows aft
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.2 (commit 9fde14b): both bases, the ECO of revision 2, four whole runs
+    make signoff          # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
     make signoff-1.1      # release 1.1 (commit b5801f9), about 76 minutes
     make signoff-1.0      # release 1.0 (commit 2c30fd2), about two hours
 
