@@ -217,7 +217,7 @@ ended ``signoff: 35 steps, 1 failed``. The excerpt of its logs is
   1.2 base partition's DEF. ``make eco12-cell-classes`` (commit 5f19f72) was not in the
   list of 9fde14b. After W34, both ran as steps in the same clone at commit b470a69 and
   passed: the traded DEF failed on both pins as it must, and the ECO's cell classes
-  equal the base's. The whole target was not run again.
+  equal the base's. The whole target ran again in W35, below.
 
 Commit f0cf911 then made the ECO's route, splice, finish, stream, base extraction and
 arrival timing steps depend on the content of their inputs by signature; its finish
