@@ -123,9 +123,9 @@ SIGNOFF_INPUTS_shs_part_r12 ?= $(PART_NETLIST) $(BUILD)/shs_part_r12/final/shs_p
 	$(BUILD)/shs_part_r12/final/shs_part.gds
 SIGNOFF_INPUTS_shs_top_r12 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r12/final/shs_top.def $(BUILD)/shs_top_r12/final/shs_top.gds \
 	$(BUILD)/shs_part_r12/views/shs_part.lef $(BUILD)/shs_part_r12/views/shs_part_ss.lib
-SIGNOFF_INPUTS_shs_part_r12_eco ?= $(R2_PART_NETLIST) $(BUILD)/shs_part_r12_eco/final/shs_part.def \
+SIGNOFF_INPUTS_shs_part_r12_eco ?= $(R2_COPY)/applied $(R2_PART_NETLIST) $(BUILD)/shs_part_r12_eco/final/shs_part.def \
 	$(BUILD)/shs_part_r12_eco/final/shs_part.gds
-SIGNOFF_INPUTS_shs_top_r12_eco ?= $(R2_TOP_NETLIST) $(BUILD)/shs_top_r12_eco/final/shs_top.def \
+SIGNOFF_INPUTS_shs_top_r12_eco ?= $(R2_COPY)/applied $(R2_TOP_NETLIST) $(BUILD)/shs_top_r12_eco/final/shs_top.def \
 	$(BUILD)/shs_top_r12_eco/final/shs_top.gds $(BUILD)/shs_part_r12_eco/views/shs_part.lef \
 	$(BUILD)/shs_part_r12_eco/views/shs_part_ss.lib
 SIGNOFF_INPUTS_shs_part_r11 ?= $(PART_NETLIST) $(BUILD)/shs_part_r11/final/shs_part.def \

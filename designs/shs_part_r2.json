@@ -1,17 +1,17 @@
 {
   "top": "shs_part",
   "files": [
-    "rtl/lib/shs_clock_gate.sv",
-    "rtl/lib/shs_sram_64x256.sv",
-    "rtl/lib/shs_sync.sv",
-    "rtl/part/*.sv"
+    "build/rtl_r2/rtl/lib/shs_clock_gate.sv",
+    "build/rtl_r2/rtl/lib/shs_sram_64x256.sv",
+    "build/rtl_r2/rtl/lib/shs_sync.sv",
+    "build/rtl_r2/rtl/part/*.sv"
   ],
   "inc": [],
   "clocks": [{"port": "sclk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "srst_n", "active": "low", "sync": true},
   "bench": {
     "top": "shs_tb",
-    "files": ["rtl/lib/shs_sram_64x28.sv", "rtl/top/*.sv", "tb/models/*.sv", "tb/*.sv"],
+    "files": ["build/rtl_r2/rtl/lib/shs_sram_64x28.sv", "build/rtl_r2/rtl/top/*.sv", "tb/models/*.sv", "tb/*.sv"],
     "inc": [],
     "data": ["tests/cases_r2"],
     "defines": ["SHS_REVISION_2"],
@@ -32,7 +32,6 @@
       "+test=random +seed=2"
     ]
   },
-  "defines": ["SHS_REVISION_2"],
   "spec": "doc/spec.rst",
   "model": "model/shs_model.py",
   "macros": ["fakeram7_64x256"],

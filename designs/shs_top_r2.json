@@ -1,12 +1,12 @@
 {
   "top": "shs_top",
   "files": [
-    "rtl/lib/shs_clock_gate.sv",
-    "rtl/lib/shs_sram_64x256.sv",
-    "rtl/lib/shs_sram_64x28.sv",
-    "rtl/lib/shs_sync.sv",
-    "rtl/part/*.sv",
-    "rtl/top/*.sv"
+    "build/rtl_r2/rtl/lib/shs_clock_gate.sv",
+    "build/rtl_r2/rtl/lib/shs_sram_64x256.sv",
+    "build/rtl_r2/rtl/lib/shs_sram_64x28.sv",
+    "build/rtl_r2/rtl/lib/shs_sync.sv",
+    "build/rtl_r2/rtl/part/*.sv",
+    "build/rtl_r2/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,7 +37,6 @@
       "+test=random +seed=2"
     ]
   },
-  "defines": ["SHS_REVISION_2"],
   "spec": "doc/spec.rst",
   "model": "model/shs_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_64x28", "shs_part"],

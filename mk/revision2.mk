@@ -1,9 +1,34 @@
-# Revision 2 of the specification: synthesis of both levels with SHS_REVISION_2, and
-# the cells that it adds over revision 1. Every other target builds revision 1.
+# Revision 2 of the specification: an ECO on the frozen RTL, whose change is the patch
+# eco/r2/revision2.patch. rtl/ keeps its freeze text; the patch is applied to a copy of
+# it, from which both levels are synthesized, and the cells that it adds over revision 1
+# are counted. Every other target builds revision 1 from rtl/ itself.
 
-R2_DEFINES := SHS_REVISION_2
-R2_PART_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
-R2_TOP_RTL := $(R2_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+# $(call rtl_copy,NAME,PATCHES): $(BUILD)/rtl_NAME/rtl, a copy of rtl/ with the patches
+# applied in order. It is made again when rtl/ or a patch changes in content. The
+# copy's files are named from rtl/, so that they can be listed before the copy exists.
+FROZEN_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
+define rtl_copy
+$$(eval $$(call signature,$(BUILD)/rtl_$(1).sig,$(FROZEN_RTL) $(2),copy))
+$(BUILD)/rtl_$(1)/applied: $(BUILD)/rtl_$(1).sig
+	rm -rf $(BUILD)/rtl_$(1) && mkdir -p $(BUILD)/rtl_$(1) && cp -r rtl $(BUILD)/rtl_$(1)/
+	for patch in $(2); do \
+	  patch -d $(BUILD)/rtl_$(1) -p1 -s --forward --no-backup-if-mismatch < $$$$patch \
+	  || { echo "rtl_copy: $$$$patch does not apply to the copy $(1)"; exit 1; }; done
+	@test -z "$$$$(find $(BUILD)/rtl_$(1) -name '*.rej' -o -name '*.orig')" || { echo "rtl_copy: rejects left"; exit 1; }
+	touch $$@
+$(patsubst rtl/%,$(BUILD)/rtl_$(1)/rtl/%,$(FROZEN_RTL)): $(BUILD)/rtl_$(1)/applied ;
+endef
+
+R2_PATCHES := eco/r2/revision2.patch
+$(eval $(call rtl_copy,r2,$(R2_PATCHES)))
+R2_COPY := $(BUILD)/rtl_r2
+# The macro SHS_REVISION_2 selects revision 2's expectations in the bench
+# (designs/shs_*_r2.json); the RTL has none, so synthesis and the checks take no macro.
+R2_PART_RTL := $(patsubst rtl/%,$(R2_COPY)/rtl/%,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)))
+R2_TOP_RTL := $(R2_PART_RTL) $(patsubst rtl/%,$(R2_COPY)/rtl/%,$(sort $(wildcard rtl/top/*.sv)))
+
+.PHONY: rtl-r2
+rtl-r2: $(R2_COPY)/applied
 R2_PART_NETLIST := $(BUILD)/shs_part_r2/synth/shs_part.v
 R2_TOP_NETLIST := $(BUILD)/shs_top_r2/synth/shs_top.v
 R1_PART_NETLIST ?= $(BUILD)/shs_part/synth/shs_part.v
@@ -15,15 +40,15 @@ r2-synth-part: $(R2_PART_NETLIST)
 r2-synth-top: $(R2_TOP_NETLIST)
 
 $(eval $(call signature,$(BUILD)/shs_part_r2/synth.sig,$(R2_PART_RTL) constraints/shs_part.sdc $(SYNTH_INPUTS),\
-	$(SYNTH_SETTINGS) defines=$(R2_DEFINES)))
+	$(SYNTH_SETTINGS)))
 $(eval $(call signature,$(BUILD)/shs_top_r2/synth.sig,$(R2_TOP_RTL) constraints/shs_top.sdc $(SYNTH_INPUTS),\
-	$(SYNTH_SETTINGS) defines=$(R2_DEFINES)))
+	$(SYNTH_SETTINGS)))
 
 $(R2_PART_NETLIST): $(BUILD)/shs_part_r2/synth.sig
-	$(call synthesize,shs_part,$(@D),$(R2_PART_RTL),$(R2_DEFINES))
+	$(call synthesize,shs_part,$(@D),$(R2_PART_RTL))
 
 $(R2_TOP_NETLIST): $(BUILD)/shs_top_r2/synth.sig
-	$(call synthesize,shs_top,$(@D),$(R2_TOP_RTL),$(R2_DEFINES))
+	$(call synthesize,shs_top,$(@D),$(R2_TOP_RTL))
 
 # Cells of each synthesized level by type (drive strength kept, threshold voltage
 # dropped) and by unit, revision 2 less revision 1
@@ -52,10 +77,11 @@ endef
 # modules are also synthesized alone, untimed, and counted once for each instance.
 R2_UNIT_FILES := rtl/part/shs_part_ref_convert.sv rtl/part/shs_part_compare_lane.sv rtl/top/shs_top_ahb.sv
 
-# $(call r2_unit,LEVEL,MODULE,INSTANCES,FILE): one line of the report for a changed module
+# $(call r2_unit,LEVEL,MODULE,INSTANCES,FILES): one line of the report for a changed
+# module, from the frozen files and from the patched copy's
 define r2_unit
 	$(call synthesize_unit,$(2),$(@D)/units/$(2)_r1,$(4))
-	$(call synthesize_unit,$(2),$(@D)/units/$(2)_r2,$(4),$(R2_DEFINES))
+	$(call synthesize_unit,$(2),$(@D)/units/$(2)_r2,$(patsubst rtl/%,$(R2_COPY)/rtl/%,$(4)))
 	@r1=$$($(call r2_cell_types,$(@D)/units/$(2)_r1/$(2).v) | awk '{ n += $$1 } END { print n + 0 }'); \
 	r2=$$($(call r2_cell_types,$(@D)/units/$(2)_r2/$(2).v) | awk '{ n += $$1 } END { print n + 0 }'); \
 	test "$$r1" -gt 0 -a "$$r2" -gt 0 || { echo "$(2): no standard cells found"; exit 1; }; \
@@ -66,7 +92,7 @@ r2-cost: $(R2_COST)
 	cat $<
 
 $(R2_COST): $(R1_PART_NETLIST) $(R1_TOP_NETLIST) $(R2_PART_NETLIST) $(R2_TOP_NETLIST) scripts/cell_report.py \
-	$(R2_UNIT_FILES)
+	$(R2_UNIT_FILES) $(patsubst rtl/%,$(R2_COPY)/rtl/%,$(R2_UNIT_FILES))
 	@mkdir -p $(@D)
 	@echo "level what name rev1 rev2 difference" > $@.new
 	@$(call r2_difference,shs_part,$(R1_PART_NETLIST),$(R2_PART_NETLIST))
@@ -84,7 +110,7 @@ R2_EQUIVALENCE ?= $(BUILD)/revision2/equivalence
 
 r2-equivalence: $(R2_EQUIVALENCE_NETLIST) $(R2_PART_NETLIST)
 	$(call equivalence,shs_part,$(R2_EQUIVALENCE_NETLIST),$(R2_PART_RTL),$(R2_EQUIVALENCE_STAGES),\
-	  $(R2_EQUIVALENCE),fakeram7_64x256,$(R2_DEFINES))
+	  $(R2_EQUIVALENCE),fakeram7_64x256)
 
 r2-equivalence-bad: $(R1_PART_NETLIST) $(R2_PART_NETLIST)
 	@mkdir -p $(BUILD)/revision2

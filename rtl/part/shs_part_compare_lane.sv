@@ -9,15 +9,9 @@ module shs_part_compare_lane (
 
   logic less;
   logic equal;
-`ifdef SHS_REVISION_2
-  logic marked;
-`endif
 
   assign less = (grid < tap);
   assign equal = (grid == tap);
-`ifdef SHS_REVISION_2
-  assign marked = grid[31] && grid[0] && inexact;
-`endif
 
   // An inexact reference lies strictly between grid and grid + 1.
   always_comb begin
@@ -31,10 +25,6 @@ module shs_part_compare_lane (
       3'd6: pass = !less;
       default: pass = 1'b1;
     endcase
-`ifdef SHS_REVISION_2
-    // A marked NaN lies above every tap, so only GREATER and GEQUAL need turning off.
-    pass = pass && !(marked && (func == 3'd4 || func == 3'd6));
-`endif
   end
 
 endmodule

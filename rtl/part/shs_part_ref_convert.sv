@@ -15,9 +15,6 @@ module shs_part_ref_convert (
   logic [31:0] aligned;
   logic [23:0] lost_mask;
   logic        lost;
-`ifdef SHS_REVISION_2
-  logic        nan;
-`endif
 
   assign sign = reference[31];
   assign exponent = reference[30:23];
@@ -34,13 +31,6 @@ module shs_part_ref_convert (
   end
 
   assign lost = |(significand & lost_mask);
-
-`ifdef SHS_REVISION_2
-  // A D32F NaN is marked by grid bits 31 and 0 with inexact, which no other reference
-  // gives. Above every tap it fails LESS, EQUAL and LEQUAL, and the lanes fail GREATER
-  // and GEQUAL for it.
-  assign nan = format && (exponent == 8'hFF) && (mantissa != 23'd0);
-`endif
 
   always_comb begin
     if (!format) begin
@@ -62,10 +52,6 @@ module shs_part_ref_convert (
       grid = aligned;
       inexact = lost;
     end
-`ifdef SHS_REVISION_2
-    grid = grid | {nan, 30'd0, nan};
-    inexact = inexact | nan;
-`endif
   end
 
 endmodule

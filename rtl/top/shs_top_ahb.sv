@@ -33,11 +33,7 @@ module shs_top_ahb (
   input  logic        sclk_idle_async
 );
 
-`ifdef SHS_REVISION_2
-  localparam logic [31:0] ID_VALUE = 32'h5348_5302;
-`else
   localparam logic [31:0] ID_VALUE = 32'h5348_5301;
-`endif
 
   typedef enum logic [1:0] {
     IDLE,
