@@ -78,9 +78,14 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 }
 read_rtl -top $level {*}$blackboxes {*}$defines {*}$rtl_files
 
-# Constraints in the functional mode
+# Constraints in the functional mode: the level's own, or SYNTH_SDC where a grade names
+# another
 set ::env(SIGNOFF_MODE) func
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+set sdc constraints/$level.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir
 synthesize -stages $out_dir/stages

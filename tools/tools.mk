@@ -22,10 +22,11 @@ tools:
 	  $$tool --version | head -n 1; \
 	done
 
-# $(call synthesize,LEVEL,OUT_DIR,RTL_FILES[,DEFINES])
+# $(call synthesize,LEVEL,OUT_DIR,RTL_FILES[,DEFINES[,SDC[,VTS]]]): SDC and VTS default to
+# constraints/LEVEL.sdc and SYNTH_VTS
 define synthesize
 	rm -rf $(2) && mkdir -p $(2)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_DEFINES='$(strip $(4))' \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VTS='$(or $(6),$(SYNTH_VTS))' SYNTH_DEFINES='$(strip $(4))' SYNTH_SDC='$(5)' \
 	  $(SYNTH) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	  || { tail -n 40 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log"; exit 1; }
 	grep -h 'FLOW-040' $(2)/synth.log
