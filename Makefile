@@ -30,6 +30,7 @@ include tools/tools.mk
 -include mk/release12.mk
 -include mk/revision2.mk
 -include mk/eco12.mk
+-include mk/release13.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
@@ -48,10 +49,12 @@ synth-top: $(BUILD)/shs_top/synth/cell_report.txt
 $(eval $(call signature,$(BUILD)/shs_part/synth.sig,$(PART_RTL) constraints/shs_part.sdc $(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call signature,$(BUILD)/shs_top/synth.sig,$(TOP_RTL) constraints/shs_top.sdc $(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 
-$(PART_NETLIST): $(BUILD)/shs_part/synth.sig
+# The rules name the files, not PART_NETLIST and TOP_NETLIST, which a grade's layout
+# run sets to its own netlists.
+$(BUILD)/shs_part/synth/shs_part.v: $(BUILD)/shs_part/synth.sig
 	$(call synthesize,shs_part,$(@D),$(PART_RTL))
 
-$(TOP_NETLIST): $(BUILD)/shs_top/synth.sig
+$(BUILD)/shs_top/synth/shs_top.v: $(BUILD)/shs_top/synth.sig
 	$(call synthesize,shs_top,$(@D),$(TOP_RTL))
 
 $(BUILD)/%/synth/cell_report.txt: $(BUILD)/%/synth/$$*.v scripts/cell_report.py

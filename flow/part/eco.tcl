@@ -110,7 +110,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   global_route -start_incremental
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets $nets]
+  # Settings may keep the hold cells as they are, so that a slow net that one drives is
+  # buffered and not given a faster driver, which would undo the hold repair.
+  set kept_hold_cells {}
+  if {[info exists eco_slew_keep_hold_cells] && $eco_slew_keep_hold_cells} {
+    set kept_hold_cells [get_cells -quiet hold*]
+    if {[llength $kept_hold_cells]} {
+      set_dont_touch $kept_hold_cells
+    }
+  }
   repair_design
+  if {[llength $kept_hold_cells]} {
+    unset_dont_touch $kept_hold_cells
+  }
   unset_dont_touch [get_nets *]
   foreach net $held_nets {
     $net setDoNotTouch 1

@@ -1,0 +1,152 @@
+# Release 1.3: the 1.1 GHz grade of both levels, sclk at 909 ps, from revision 2. It is
+# a new layout of both levels with release 1.2's settings and spare pool, on the 1.2
+# base's outlines, pin order, pin layers and channels, so that it drops in for the
+# 1.0 GHz part. Every stage runs in build folders of its own.
+
+R13_PART_BUILD := $(BUILD)/shs_part_1100
+R13_TOP_BUILD := $(BUILD)/shs_top_1100
+R13_CHECKS := $(BUILD)/checks_1100
+R13_KIT := $(abspath $(KIT_BUILD)/asap7)
+R13_DONT_USE := $(KIT_BUILD)/dont_use.tcl
+R13_PART_SETTINGS ?= flow/part/settings_1100.tcl
+R13_TOP_SETTINGS ?= flow/top/settings_1100.tcl
+R13_PART_SDC := constraints/shs_part_1100.sdc
+R13_PART_LAYOUT_SDC := constraints/shs_part_1100_layout.sdc
+R13_TOP_SDC := constraints/shs_top_1100.sdc
+R13_PART_CPUS ?= 8-11
+R13_TOP_CPUS ?= 12-14
+
+# RTL: revision 2's patch, then the grade's own patches, on one copy of the frozen RTL
+R13_PATCHES :=
+$(eval $(call rtl_copy,1100,$(R2_PATCHES) $(R13_PATCHES)))
+R13_COPY := $(BUILD)/rtl_1100
+R13_PART_RTL := $(patsubst rtl/%,$(R13_COPY)/rtl/%,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)))
+R13_TOP_RTL := $(R13_PART_RTL) $(patsubst rtl/%,$(R13_COPY)/rtl/%,$(sort $(wildcard rtl/top/*.sv)))
+
+# Synthesis of both levels against the grade's constraints
+R13_SYNTH_VTS ?= $(SYNTH_VTS)
+R13_PART_NETLIST := $(R13_PART_BUILD)/synth/shs_part.v
+R13_TOP_NETLIST := $(R13_TOP_BUILD)/synth/shs_top.v
+
+$(eval $(call signature,$(R13_PART_BUILD)/synth.sig,$(R13_PART_RTL) $(R13_PART_SDC) $(SYNTH_INPUTS),\
+	$(SYNTH_SETTINGS) vts=$(R13_SYNTH_VTS)))
+$(eval $(call signature,$(R13_TOP_BUILD)/synth.sig,$(R13_TOP_RTL) $(R13_TOP_SDC) $(SYNTH_INPUTS),\
+	$(SYNTH_SETTINGS) vts=$(R13_SYNTH_VTS)))
+
+$(R13_PART_NETLIST): $(R13_PART_BUILD)/synth.sig
+	$(call synthesize,shs_part,$(@D),$(R13_PART_RTL),,$(R13_PART_SDC),$(R13_SYNTH_VTS))
+
+$(R13_TOP_NETLIST): $(R13_TOP_BUILD)/synth.sig
+	$(call synthesize,shs_top,$(@D),$(R13_TOP_RTL),,$(R13_TOP_SDC),$(R13_SYNTH_VTS))
+
+.PHONY: r13-rtl r13-synth
+r13-rtl: $(R13_COPY)/applied
+r13-synth: $(R13_PART_NETLIST) $(R13_TOP_NETLIST)
+	@for netlist in $^; do python3 scripts/cell_report.py $$netlist --top $$(basename $$netlist .v) | sed -n 1p; done
+
+# Every stage signs the whole settings file, both constraint files and the spare scripts.
+R13_PART_VARS = PART_BUILD=$(R13_PART_BUILD) PART_NETLIST=$(R13_PART_NETLIST) PART_SETTINGS=$(R13_PART_SETTINGS) \
+	PART_SDC=$(R13_PART_LAYOUT_SDC) PLATFORM_DIR=$(R13_KIT) PART_KIT_DONT_USE=$(R13_DONT_USE) \
+	PART_SIGNED='$(KIT_STAMP) $(R13_PART_SDC) $(R13_PART_SETTINGS) $(SPARE_FLOW)' PART_CPUS=$(R13_PART_CPUS)
+R13_TOP_VARS = $(R13_PART_VARS) TOP_BUILD=$(R13_TOP_BUILD) TOP_NETLIST=$(R13_TOP_NETLIST) TOP_SETTINGS=$(R13_TOP_SETTINGS) \
+	TOP_SDC=$(R13_TOP_SDC) PLATFORM_DIR=$(R13_KIT) PART_VIEWS=$(R13_PART_BUILD)/views \
+	PART_GDS=$(R13_PART_BUILD)/final/shs_part.gds TOP_KIT_DONT_USE=$(R13_DONT_USE) \
+	TOP_SIGNED='$(KIT_STAMP) doc/pins/shs_top_pins.csv $(R13_TOP_SETTINGS) $(SPARE_FLOW)' TOP_CPUS=$(R13_TOP_CPUS)
+
+.PHONY: r13-part r13-top r13-layout r13-part-place r13-top-place r13-part-spares r13-top-spares
+
+# Layouts
+r13-part-place: $(R13_PART_NETLIST) $(KIT_STAMP)
+	$(MAKE) --no-print-directory $(R13_PART_VARS) part-place $(R13_PART_BUILD)/reports/spares_5_place.txt
+
+r13-part: $(R13_PART_NETLIST) $(KIT_STAMP)
+	$(MAKE) --no-print-directory $(R13_PART_VARS) part-gds part-views part-picture r13-part-spares
+
+r13-top-place: $(R13_TOP_NETLIST) $(KIT_STAMP)
+	$(MAKE) --no-print-directory $(R13_TOP_VARS) $(R13_TOP_BUILD)/5_place.odb $(R13_TOP_BUILD)/reports/spares_5_place.txt
+
+r13-top: r13-part $(R13_TOP_NETLIST)
+	$(MAKE) --no-print-directory $(R13_TOP_VARS) top-flow r13-top-spares
+
+r13-layout: r13-top
+
+# Spares kept by every stage, as in release 1.2
+$(foreach stage,$(R12_PART_STAGES),$(eval $(call spare_stage_check,$(R13_PART_BUILD),$(stage),$(R13_PART_BUILD)/$(stage).def,$(R13_PART_BUILD)/$(stage).odb)))
+$(foreach stage,$(R12_TOP_STAGES),$(eval $(call spare_stage_check,$(R13_TOP_BUILD),$(stage),$(R13_TOP_BUILD)/$(stage).def,$(R13_TOP_BUILD)/$(stage).odb)))
+$(eval $(call spare_stage_check,$(R13_PART_BUILD),final,$(R13_PART_BUILD)/final/shs_part.def,$(R13_PART_BUILD)/final/shs_part.def))
+$(eval $(call spare_stage_check,$(R13_TOP_BUILD),final,$(R13_TOP_BUILD)/final/shs_top.def,$(R13_TOP_BUILD)/final/shs_top.def))
+
+$(R13_PART_BUILD)/6_cts.odb: | $(R13_PART_BUILD)/reports/spares_5_place.txt
+$(R13_PART_BUILD)/7_groute.odb: | $(R13_PART_BUILD)/reports/spares_6_cts.txt
+$(R13_PART_BUILD)/8_route.odb: | $(R13_PART_BUILD)/reports/spares_7_groute.txt
+$(R13_PART_BUILD)/8_eco.odb: | $(R13_PART_BUILD)/reports/spares_8_route.txt
+$(R13_PART_BUILD)/final/shs_part.def: | $(R13_PART_BUILD)/reports/spares_8_eco.txt
+$(R13_PART_BUILD)/final/shs_part.gds $(R13_PART_BUILD)/sig/views: | $(R13_PART_BUILD)/reports/spares_final.txt
+$(R13_TOP_BUILD)/6_cts.odb: | $(R13_TOP_BUILD)/reports/spares_5_place.txt
+$(R13_TOP_BUILD)/7_groute.odb: | $(R13_TOP_BUILD)/reports/spares_6_cts.txt
+$(R13_TOP_BUILD)/8_route.odb: | $(R13_TOP_BUILD)/reports/spares_7_groute.txt
+$(R13_TOP_BUILD)/8_eco.odb: | $(R13_TOP_BUILD)/reports/spares_8_route.txt
+$(R13_TOP_BUILD)/final/shs_top.def: | $(R13_TOP_BUILD)/reports/spares_8_eco.txt
+$(R13_TOP_BUILD)/final/shs_top.gds: | $(R13_TOP_BUILD)/reports/spares_final.txt
+
+$(eval $(call spare_record,$(R13_PART_BUILD),shs_part,$(PART_LEFS),$(R13_PART_CPUS),1.5))
+$(eval $(call spare_record,$(R13_TOP_BUILD),shs_top,$(TOP_LEFS),$(R13_TOP_CPUS),4.0))
+
+r13-part-spares: $(R13_PART_BUILD)/reports/spares.rpt $(R13_PART_BUILD)/shs_part_spares.png
+r13-top-spares: $(R13_TOP_BUILD)/reports/spares.rpt $(R13_TOP_BUILD)/shs_top_spares.png
+
+# Trial of the ECO reserve (not a release): the grade's floorplan, settings and reserve
+# laid out on revision 1's netlist, synthesized at 909 ps, and revision 2 made on that
+# layout by release 1.2's metal-only ECO. The reserve holds if the ECO layout meets
+# setup at SS at the layout's timer, with the grade's sign-off constraints.
+R13_TRIAL_BASE := $(BUILD)/shs_part_1100_trial
+R13_TRIAL_ECO := $(BUILD)/shs_part_1100_trial_eco
+R13_TRIAL_NETLIST := $(R13_TRIAL_BASE)/synth/shs_part.v
+R13_TRIAL_CPUS ?= 4-7
+
+$(eval $(call signature,$(R13_TRIAL_BASE)/synth.sig,$(PART_RTL) $(R13_PART_SDC) $(SYNTH_INPUTS),\
+	$(SYNTH_SETTINGS) vts=$(R13_SYNTH_VTS)))
+$(R13_TRIAL_NETLIST): $(R13_TRIAL_BASE)/synth.sig
+	$(call synthesize,shs_part,$(@D),$(PART_RTL),,$(R13_PART_SDC),$(R13_SYNTH_VTS))
+
+R13_TRIAL_VARS = $(R13_PART_VARS) PART_BUILD=$(R13_TRIAL_BASE) PART_NETLIST=$(R13_TRIAL_NETLIST) PART_CPUS=$(R13_TRIAL_CPUS)
+
+$(foreach stage,$(R12_PART_STAGES),$(eval $(call spare_stage_check,$(R13_TRIAL_BASE),$(stage),$(R13_TRIAL_BASE)/$(stage).def,$(R13_TRIAL_BASE)/$(stage).odb)))
+$(eval $(call spare_stage_check,$(R13_TRIAL_BASE),final,$(R13_TRIAL_BASE)/final/shs_part.def,$(R13_TRIAL_BASE)/final/shs_part.def))
+$(R13_TRIAL_BASE)/6_cts.odb: | $(R13_TRIAL_BASE)/reports/spares_5_place.txt
+$(R13_TRIAL_BASE)/7_groute.odb: | $(R13_TRIAL_BASE)/reports/spares_6_cts.txt
+$(R13_TRIAL_BASE)/8_route.odb: | $(R13_TRIAL_BASE)/reports/spares_7_groute.txt
+$(R13_TRIAL_BASE)/8_eco.odb: | $(R13_TRIAL_BASE)/reports/spares_8_route.txt
+$(R13_TRIAL_BASE)/final/shs_part.def: | $(R13_TRIAL_BASE)/reports/spares_8_eco.txt
+
+# The trial's base layout, then release 1.2's ECO of the partition on it
+$(eval $(call eco12_level,shs_part,$(R13_TRIAL_BASE),$(R13_TRIAL_ECO),$(ECO12_PART_LEFS),M2 M6))
+
+R13_TRIAL_TIMING_ENV = PART_FLOW=$(PART_FLOW) PART_SETTINGS=$(R13_PART_SETTINGS) PART_SDC=$(R13_PART_SDC) \
+	PLATFORM_DIR=$(ECO12_KIT) KIT_DONT_USE=$(KIT_BUILD)/dont_use.tcl ECO_TIMING_REGISTERS='$(ECO12_PART_REGISTERS)'
+
+# Timing of the trial's base and ECO layout, each from its final database and parasitics
+$(foreach kind,base eco,$(eval $(call signature,$(R13_TRIAL_ECO)/sig/timing_$(kind),\
+	$(if $(filter base,$(kind)),$(R13_TRIAL_BASE),$(R13_TRIAL_ECO))/final/shs_part.spef eco/r12/timing_part.tcl \
+	$(KIT_STAMP) $(R13_PART_SDC) $(PART_FLOW)/setup.tcl $(R13_PART_SETTINGS),$(PNR_VERSION) $(ECO12_PART_REGISTERS))))
+$(R13_TRIAL_ECO)/timing/%/slack.rpt: $(R13_TRIAL_ECO)/sig/timing_%
+	$(call eco12_run,eco/r12/timing_part.tcl,$(R13_TRIAL_ECO),$(R13_TRIAL_TIMING_ENV) PART_BUILD=$(R13_TRIAL_ECO)/timing/$* \
+	  ECO_TIMING_FINAL=$(if $(filter base,$*),$(R13_TRIAL_BASE),$(R13_TRIAL_ECO))/final ECO_TIMING_OUT=$(abspath $(@D)),timing_$*)
+
+.PHONY: r13-trial r13-trial-base r13-trial-timing
+r13-trial-base: $(R13_TRIAL_NETLIST) $(KIT_STAMP)
+	$(MAKE) --no-print-directory $(R13_TRIAL_VARS) part-final
+
+r13-trial: r13-trial-base
+	$(MAKE) --no-print-directory ECO12_CPUS=$(R13_TRIAL_CPUS) $(R13_TRIAL_ECO)/final/shs_part.def
+	$(MAKE) --no-print-directory r13-trial-timing
+
+# The trial's verdict: setup at SS, in func, on the ECO layout, and the changed registers'
+# worst slack before and after the ECO
+r13-trial-timing: $(R13_TRIAL_ECO)/timing/base/slack.rpt $(R13_TRIAL_ECO)/timing/eco/slack.rpt
+	@for kind in base eco; do echo "trial $$kind:"; cat $(R13_TRIAL_ECO)/timing/$$kind/slack.rpt; \
+	  awk -F'\t' 'NR > 1 && ($$2 < worst || worst == "") {worst = $$2; pin = $$1} END {print "  worst changed register: " pin " " worst " ps"}' \
+	    $(R13_TRIAL_ECO)/timing/$$kind/changed_endpoints_ss.tsv; done
+	@awk '$$1 == "func" && $$2 == "ss" {if ($$3 < 0) {print "r13-trial: the ECO layout misses setup at SS by " -$$3 " ps"; exit 1} \
+	  else {print "r13-trial: the ECO layout meets setup at SS with " $$3 " ps"; found = 1}} END {if (!found) exit 1}' \
+	  $(R13_TRIAL_ECO)/timing/eco/slack.rpt
