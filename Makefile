@@ -131,6 +131,11 @@ SIGNOFF_INPUTS_shs_part_r12_eco ?= $(R2_COPY)/applied $(R2_PART_NETLIST) $(BUILD
 SIGNOFF_INPUTS_shs_top_r12_eco ?= $(R2_COPY)/applied $(R2_TOP_NETLIST) $(BUILD)/shs_top_r12_eco/final/shs_top.def \
 	$(BUILD)/shs_top_r12_eco/final/shs_top.gds $(BUILD)/shs_part_r12_eco/views/shs_part.lef \
 	$(BUILD)/shs_part_r12_eco/views/shs_part_ss.lib
+SIGNOFF_INPUTS_shs_part_1100 ?= $(R13_COPY)/applied $(R13_PART_NETLIST) $(BUILD)/shs_part_1100/final/shs_part.def \
+	$(BUILD)/shs_part_1100/final/shs_part.gds
+SIGNOFF_INPUTS_shs_top_1100 ?= $(R13_COPY)/applied $(R13_TOP_NETLIST) $(BUILD)/shs_top_1100/final/shs_top.def \
+	$(BUILD)/shs_top_1100/final/shs_top.gds $(BUILD)/shs_part_1100/views/shs_part.lef \
+	$(BUILD)/shs_part_1100/views/shs_part_ss.lib
 SIGNOFF_INPUTS_shs_part_r11 ?= $(PART_NETLIST) $(BUILD)/shs_part_r11/final/shs_part.def \
 	$(BUILD)/shs_part_r11/final/shs_part.gds
 SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.def $(BUILD)/shs_top_r11/final/shs_top.gds \
@@ -139,7 +144,7 @@ SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.
 WHOLE_SIGNOFF_CORES ?= 8
 
 WHOLE_SIGNOFF_CONFIGS := shs_part shs_top shs_part_eco shs_top_eco shs_part_r11 shs_top_r11 shs_part_r12 shs_top_r12 \
-	shs_part_r12_eco shs_top_r12_eco
+	shs_part_r12_eco shs_top_r12_eco shs_part_1100 shs_top_1100
 .PHONY: $(foreach config,$(WHOLE_SIGNOFF_CONFIGS),signoff-$(config))
 SIGNOFF_RUN_FLAGS ?=
 
@@ -207,7 +212,7 @@ SIGNOFF_R11_LAST := r11-ir-split
 SIGNOFF_R11_STEPS := $(SIGNOFF_R11_BUILDS) $(SIGNOFF_R11_PART_RUNS) $(SIGNOFF_R11_TOP_RUNS) $(SIGNOFF_R11_CHECKS) \
 	$(SIGNOFF_R11_LAST)
 
-# make signoff: release 1.2, its base layouts with spares and their metal-only ECO of
+# make signoff-1.2: release 1.2, its base layouts with spares and their metal-only ECO of
 # revision 2, in the same lanes. Each top run waits for the partition run of its own
 # configuration.
 SIGNOFF_R12_BUILDS := kit-update r12-layout r2-synth eco12-layout
@@ -222,6 +227,19 @@ SIGNOFF_R12_LAST := r12-ir-split eco12-ir-split
 SIGNOFF_R12_STEPS := $(SIGNOFF_R12_BUILDS) $(SIGNOFF_R12_PART_RUNS) $(SIGNOFF_R12_TOP_RUNS) $(SIGNOFF_R12_CHECKS) \
 	$(SIGNOFF_R12_LAST)
 
+# make signoff: release 1.3, the 1.1 GHz grade of both levels, in the same lanes, with
+# the synthesized netlists of both revisions held to their checksums and the trial of
+# the grade's ECO reserve
+SIGNOFF_R13_BUILDS := kit-update netlist-check netlist-check-bad r13-layout
+SIGNOFF_R13_PART_RUNS := signoff-shs_part_1100
+SIGNOFF_R13_TOP_RUNS := signoff-shs_top_1100
+SIGNOFF_R13_CHECKS := r13-part-check r13-part-check-routed r13-part-check-routed-bad r13-spare-check-bad \
+	r13-check-scan-part r13-check-scan-top check-fourstate r13-cell-reports r13-cell-classes cell-classes-bad \
+	r13-flat-timing r13-equivalence r13-pin-order-check r13-pin-order-check-bad handoff-r13 r13-trial
+SIGNOFF_R13_LAST := r13-ir-split
+SIGNOFF_R13_STEPS := $(SIGNOFF_R13_BUILDS) $(SIGNOFF_R13_PART_RUNS) $(SIGNOFF_R13_TOP_RUNS) $(SIGNOFF_R13_CHECKS) \
+	$(SIGNOFF_R13_LAST)
+
 signoff_lane = for step in $(1); do \
 	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
 signoff_wait = until [ -e $(BUILD)/steps/$(1).status ]; do sleep 20; done
@@ -234,7 +252,7 @@ define signoff_verdict
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff-1.0:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
@@ -255,7 +273,7 @@ signoff-1.1:
 	@$(call signoff_lane,$(SIGNOFF_R11_LAST))
 	$(call signoff_verdict,$(SIGNOFF_R11_STEPS))
 
-signoff:
+signoff-1.2:
 	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
 	@$(call signoff_lane,$(SIGNOFF_R12_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R12_PART_RUNS)) ) & \
@@ -265,18 +283,54 @@ signoff:
 	@$(call signoff_lane,$(SIGNOFF_R12_LAST))
 	$(call signoff_verdict,$(SIGNOFF_R12_STEPS))
 
+signoff:
+	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@$(call signoff_lane,$(SIGNOFF_R13_BUILDS))
+	@( $(call signoff_lane,$(SIGNOFF_R13_PART_RUNS)) ) & \
+	  ( $(call signoff_wait,signoff-shs_part_1100); $(call signoff_lane,$(SIGNOFF_R13_TOP_RUNS)) ) & \
+	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R13_CHECKS)) ) & wait
+	@$(call signoff_lane,$(SIGNOFF_R13_LAST))
+	$(call signoff_verdict,$(SIGNOFF_R13_STEPS))
+
+# The synthesized netlists of both revisions, which releases 1.0 to 1.2 are built from,
+# against their recorded checksums; and the bad input, one checksum changed
+NETLIST_SUMS := runs/netlists.sha256
+NETLIST_FILES := shs_part/synth/shs_part.v shs_top/synth/shs_top.v shs_part_r2/synth/shs_part.v shs_top_r2/synth/shs_top.v
+
+.PHONY: netlist-check netlist-check-bad netlist-record
+netlist-check: $(addprefix $(BUILD)/,$(NETLIST_FILES))
+	@test -s $(NETLIST_SUMS) || { echo "netlist-check: $(NETLIST_SUMS) is missing"; exit 1; }
+	@[ "$$(grep -vc '^#' $(NETLIST_SUMS))" = $(words $(NETLIST_FILES)) ] || { echo "netlist-check: $(NETLIST_SUMS) lists another count of files"; exit 1; }
+	@grep -v '^#' $(abspath $(NETLIST_SUMS)) | (cd $(BUILD) && sha256sum --strict -c -)
+	@echo "netlist-check: $(words $(NETLIST_FILES)) synthesized netlists equal their recorded checksums"
+
+netlist-check-bad: $(addprefix $(BUILD)/,$(NETLIST_FILES))
+	@mkdir -p $(BUILD)/checks
+	sed '/shs_part_r2\/synth\/shs_part.v$$/ { s/^0/1/; t; s/^./0/; }' $(NETLIST_SUMS) > $(BUILD)/checks/netlists_bad.sha256
+	@if $(MAKE) --no-print-directory netlist-check NETLIST_SUMS=$(BUILD)/checks/netlists_bad.sha256 > $(BUILD)/checks/netlists_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/netlists_bad.txt; echo "netlist-check-bad: a changed checksum passed"; exit 1; fi
+	@grep -q 'shs_part_r2/synth/shs_part.v: FAILED' $(BUILD)/checks/netlists_bad.txt \
+	  || { cat $(BUILD)/checks/netlists_bad.txt; echo "netlist-check-bad: failed, but not on revision 2's partition"; exit 1; }
+	@echo "netlist-check-bad: the changed checksum of revision 2's partition netlist failed as expected"
+
+# Writes the checksums of the current netlists; run once, when a netlist is meant to change
+netlist-record: $(addprefix $(BUILD)/,$(NETLIST_FILES))
+	{ echo "# Generated by 'make netlist-record' from the synthesized netlists; checked by 'make netlist-check'"; \
+	  cd $(BUILD) && sha256sum $(NETLIST_FILES); } > $(NETLIST_SUMS).new
+	mv $(NETLIST_SUMS).new $(NETLIST_SUMS)
+
 # CI: chains of steps side by side, each step in its own make run and log
-# The partition's chain lays out release 1.2's base through placement, on the updated
-# kit that it builds first. A chain that starts with @STEP waits for that step of
+# The partition's chain lays out release 1.3's partition, the 1.1 GHz grade, through
+# placement, on the updated kit that it builds first. A chain that starts with @STEP waits for that step of
 # another chain and fails its own steps unrun when STEP failed, so that the kit's
 # checks never write the kit in a make run of their own beside the layout.
-PART_FLOW_TARGET ?= ci-r12-place
-PART_CHECK_TARGET ?= r12-part-check
+PART_FLOW_TARGET ?= ci-r13-place
+PART_CHECK_TARGET ?= r13-part-check
 
 CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
-	kit-update,synth-part,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),ci-r12-equivalence,ci-r12-early,ci-r12-check-scan-part,ci-r12-check-scan-bad,r12-spare-check-bad \
+	kit-update,r13-synth,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),ci-r13-equivalence,ci-r13-early,ci-r13-check-scan-part,ci-r13-check-scan-bad,r13-spare-check-bad \
 	synth-top,early-shs_top,model-tests,cell-report-bad,cell-classes-bad,slack-correlation-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
 	@kit-update,kit-check,kit-check-bad
 CI_STEPS = $(filter-out @%,$(subst $(comma), ,$(CI_CHAINS)))
@@ -327,6 +381,26 @@ $(eval $(call signature,$(CI_R12_CHECKS)/equivalence.sig,$(R12_PART_BUILD)/5_pla
 	$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS)))
 $(CI_R12_CHECKS)/equivalence/passed: $(CI_R12_CHECKS)/equivalence.sig
 	$(call equivalence,shs_part,$(R12_PART_BUILD)/5_place.v,$(PART_RTL),$(BUILD)/shs_part/synth/stages,$(@D),fakeram7_64x256)
+	touch $@
+
+# Release 1.3's partition through placement, each check on the placed database in a
+# folder of its own
+CI_R13_CHECKS := $(R13_CHECKS)/ci
+
+.PHONY: ci-r13-place ci-r13-equivalence ci-r13-early ci-r13-check-scan-part ci-r13-check-scan-bad
+ci-r13-place: r13-part-place
+
+ci-r13-check-scan-part ci-r13-check-scan-bad: ci-r13-%:
+	$(MAKE) --no-print-directory $(R13_PART_VARS) CHECKS_BUILD=$(CI_R13_CHECKS) $*
+
+ci-r13-early: $(R13_PART_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/shs_part_1100.toml --early $< --out $(BUILD)/signoff/shs_part_1100.early -j $(SIGNOFF_CORES)
+
+ci-r13-equivalence: $(CI_R13_CHECKS)/equivalence/passed
+$(eval $(call signature,$(CI_R13_CHECKS)/equivalence.sig,$(R13_PART_BUILD)/5_place.v $(R13_PART_NETLIST) $(R13_PART_RTL) \
+	$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS)))
+$(CI_R13_CHECKS)/equivalence/passed: $(CI_R13_CHECKS)/equivalence.sig
+	$(call equivalence,shs_part,$(R13_PART_BUILD)/5_place.v,$(R13_PART_RTL),$(R13_PART_BUILD)/synth/stages,$(@D),fakeram7_64x256)
 	touch $@
 
 STEP_DIR ?= $(BUILD)/ci

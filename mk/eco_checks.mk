@@ -85,15 +85,20 @@ eco-spef-scale:
 eco_flat_env = PLATFORM_DIR=$(ECO_PLATFORM_DIR) FLAT_PART_NETLIST=$(ECO_PART_NETLIST) FLAT_PART_SPEF=$(ECO_PART_SPEF) \
 	FLAT_TOP_NETLIST=$(ECO_TOP_NETLIST) FLAT_TOP_SPEF=$(ECO_TOP_SPEF)
 
+# A grade names its own top constraints.
+ECO_TOP_SDC ?= constraints/shs_top.sdc
+
 eco-flat-timing:
 	@echo "eco-flat-timing: $(ECO_TOP_NETLIST) with $(ECO_TOP_SPEF), $(ECO_PART_NETLIST) with $(ECO_PART_SPEF)"
-	@echo "eco-flat-timing: Liberty of $(ECO_PLATFORM_DIR)"
-	$(call flat_run,eco_shs_top,shs_top,constraints/shs_top.sdc,func shift,$(eco_flat_env))
+	@echo "eco-flat-timing: Liberty of $(ECO_PLATFORM_DIR), constraints $(ECO_TOP_SDC)"
+	$(call flat_run,eco_shs_top,shs_top,$(ECO_TOP_SDC),func shift,$(eco_flat_env))
 	$(call flat_verdict,eco_shs_top,func shift)
 
-# IR drop split between the levels, from the ECO's whole sign-off runs
+# IR drop split between the levels, from the ECO's whole sign-off runs; a grade names
+# its own split in ECO_IR_SPLIT
+ECO_IR_SPLIT ?=
 eco-ir-split:
-	python3 scripts/ir_split.py --part $(ECO_PART_REPORT) --top $(ECO_TOP_REPORT)
+	python3 scripts/ir_split.py --part $(ECO_PART_REPORT) --top $(ECO_TOP_REPORT) $(ECO_IR_SPLIT)
 
 # Scan shift through the frozen chain lists of each ECO netlist
 eco-check-scan-part:

@@ -1,5 +1,5 @@
-# Hand-off views of the frozen and ECO databases of both levels and of releases 1.1 and
-# 1.2, with their pin order and port budgets
+# Hand-off views of the frozen and ECO databases of both levels, of releases 1.1 and 1.2
+# and of the 1.1 GHz grade (release 1.3), with their pin order and port budgets
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SETS ?= frozen/shs_part frozen/shs_top eco/shs_part eco/shs_top
@@ -24,13 +24,17 @@ HANDOFF_BUILD_r12_shs_top ?= $(BUILD)/shs_top_r12
 HANDOFF_KIT_r12eco ?= $(HANDOFF_KIT_eco)
 HANDOFF_BUILD_r12eco_shs_part ?= $(BUILD)/shs_part_r12_eco
 HANDOFF_BUILD_r12eco_shs_top ?= $(BUILD)/shs_top_r12_eco
-HANDOFF_CONFIGS := frozen eco r11 r12 r12eco
+HANDOFF_KIT_r13 ?= $(HANDOFF_KIT_eco)
+HANDOFF_BUILD_r13_shs_part ?= $(BUILD)/shs_part_1100
+HANDOFF_BUILD_r13_shs_top ?= $(BUILD)/shs_top_1100
+HANDOFF_CONFIGS := frozen eco r11 r12 r12eco r13
 
 # Settings and constraints of each configuration
-handoff_release = $(if $(filter r12eco,$(1)),r12,$(1))
-handoff_part_settings = flow/part/$(if $(filter r11 r12 r12eco,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
-handoff_top_settings = flow/top/$(if $(filter r11 r12 r12eco,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
-handoff_part_sdc = constraints/$(if $(filter r11 r12 r12eco,$(1)),shs_part_r11.sdc,shs_part.sdc)
+handoff_release = $(if $(filter r12eco,$(1)),r12,$(if $(filter r13,$(1)),1100,$(1)))
+handoff_part_settings = flow/part/$(if $(filter r11 r12 r12eco r13,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_top_settings = flow/top/$(if $(filter r11 r12 r12eco r13,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_part_sdc = constraints/$(if $(filter r13,$(1)),shs_part_1100.sdc,$(if $(filter r11 r12 r12eco,$(1)),shs_part_r11.sdc,shs_part.sdc))
+handoff_top_sdc = constraints/$(if $(filter r13,$(1)),shs_top_1100.sdc,shs_top.sdc)
 
 handoff_final = $(HANDOFF_BUILD_$(1)_$(2))/final
 # The corner's own SPEF where the database has one, else its only one
@@ -51,11 +55,14 @@ HANDOFF_DATABASE_shs_top = $(foreach ext,odb def v gds,$(call handoff_final,$(1)
 HANDOFF_KIT_FILES = $(HANDOFF_KIT_$(1))/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(HANDOFF_KIT_$(1))/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeram7_64x28,$(HANDOFF_KIT_$(1))/lef/$(macro).lef $(HANDOFF_KIT_$(1))/lib/NLDM/$(macro).lib) \
-	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12 r12eco,$(1)),$(KIT_STAMP))
+	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12 r12eco r13,$(1)),$(KIT_STAMP))
 HANDOFF_SCRIPTS_shs_part := flow/part/setup.tcl flow/part/settings.tcl flow/part/settings_r11.tcl flow/part/settings_r12.tcl \
 	constraints/shs_part.sdc constraints/shs_part_r11.sdc
 HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl flow/top/settings_r11.tcl flow/top/settings_r12.tcl \
 	constraints/shs_top.sdc
+# The grade's own settings and constraints, signed by its hand-off alone
+HANDOFF_SCRIPTS_r13_shs_part := flow/part/settings_1100.tcl constraints/shs_part_1100.sdc
+HANDOFF_SCRIPTS_r13_shs_top := flow/top/settings_1100.tcl constraints/shs_top_1100.sdc
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_sdc.tcl scripts/handoff_views.tcl /opt/signoff/sdc.tcl mk/handoff.mk
 
 # $(call handoff_inputs,SIGNATURE,FILES,SETTINGS): a content signature like the project's
@@ -81,10 +88,10 @@ endef
 
 handoff_env_shs_part = PART_FLOW=flow/part PART_SETTINGS=$(call handoff_part_settings,$(1)) PART_BUILD=$(HANDOFF_BUILD_$(1)_shs_part) PLATFORM_DIR=$(HANDOFF_KIT_$(1)) \
 	HANDOFF_LEVEL=shs_part HANDOFF_FINAL=$(call handoff_final,$(1),shs_part) HANDOFF_SDC=$(call handoff_part_sdc,$(1))
-handoff_env_shs_top = TOP_FLOW=flow/top TOP_SETTINGS=$(call handoff_top_settings,$(1)) TOP_BUILD=$(HANDOFF_BUILD_$(1)_shs_top) TOP_SDC=constraints/shs_top.sdc \
+handoff_env_shs_top = TOP_FLOW=flow/top TOP_SETTINGS=$(call handoff_top_settings,$(1)) TOP_BUILD=$(HANDOFF_BUILD_$(1)_shs_top) TOP_SDC=$(call handoff_top_sdc,$(1)) \
 	PART_LEF=$(call handoff_part_views,$(1))/shs_part.lef PART_LIB=$(call handoff_part_views,$(1))/shs_part_ss.lib \
 	PLATFORM_DIR=$(HANDOFF_KIT_$(1)) HANDOFF_LEVEL=shs_top HANDOFF_FINAL=$(call handoff_final,$(1),shs_top) \
-	HANDOFF_SDC=constraints/shs_top.sdc
+	HANDOFF_SDC=$(call handoff_top_sdc,$(1))
 
 HANDOFF_FILES = $(2).gds $(2).v $(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(2)_$(mode).sdc) \
@@ -98,7 +105,7 @@ endef
 # $(call handoff_level,CONFIG,LEVEL): the rules of one hand-off folder
 define handoff_level
 $(eval $(call handoff_inputs,$(HANDOFF)/sig/$(1)_$(2),$(call HANDOFF_DATABASE_$(2),$(1)) $(call HANDOFF_KIT_FILES,$(1)) \
-	$(HANDOFF_SCRIPTS) $(HANDOFF_SCRIPTS_$(2)),$(PNR_VERSION) threads=$(HANDOFF_THREADS)))
+	$(HANDOFF_SCRIPTS) $(HANDOFF_SCRIPTS_$(2)) $(HANDOFF_SCRIPTS_$(1)_$(2)),$(PNR_VERSION) threads=$(HANDOFF_THREADS)))
 
 # Layout, netlist and parasitics as the flow wrote them
 # The kit has one set of extraction rules, so a database with one SPEF gives it for
@@ -161,11 +168,12 @@ $(foreach config,$(HANDOFF_CONFIGS),$(foreach level,shs_part shs_top,$(eval $(ca
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_part_copies,$(config))))
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_top_views,$(config))))
 
-.PHONY: handoff handoff-r11 handoff-r12 handoff-r12-eco
+.PHONY: handoff handoff-r11 handoff-r12 handoff-r12-eco handoff-r13
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/manifest.txt)
 handoff-r11: $(HANDOFF)/r11/shs_part/manifest.txt $(HANDOFF)/r11/shs_top/manifest.txt
 handoff-r12: $(HANDOFF)/r12/shs_part/manifest.txt $(HANDOFF)/r12/shs_top/manifest.txt
 handoff-r12-eco: $(HANDOFF)/r12eco/shs_part/manifest.txt $(HANDOFF)/r12eco/shs_top/manifest.txt
+handoff-r13: $(HANDOFF)/r13/shs_part/manifest.txt $(HANDOFF)/r13/shs_top/manifest.txt
 
 # Pin order tables and port budgets in doc/pins, from the frozen databases
 PIN_DOCS := doc/pins

@@ -150,3 +150,87 @@ r13-trial-timing: $(R13_TRIAL_ECO)/timing/base/slack.rpt $(R13_TRIAL_ECO)/timing
 	@awk '$$1 == "func" && $$2 == "ss" {if ($$3 < 0) {print "r13-trial: the ECO layout misses setup at SS by " -$$3 " ps"; exit 1} \
 	  else {print "r13-trial: the ECO layout meets setup at SS with " $$3 " ps"; found = 1}} END {if (!found) exit 1}' \
 	  $(R13_TRIAL_ECO)/timing/eco/slack.rpt
+
+# Own checks of the grade's databases, by the ECO checks' targets pointed at them, with
+# the grade's top constraints and IR split
+R13_IR_SPLIT := --part-max-pct 0.75 --top-max-pct 2.25 --total-max-pct 3
+R13_CHECK_VARS = ECO_PART_FINAL=$(R13_PART_BUILD)/final ECO_TOP_FINAL=$(R13_TOP_BUILD)/final \
+	ECO_PLATFORM_DIR=$(R13_KIT) ECO_PART_REPORT=$(BUILD)/signoff/shs_part_1100/report.json \
+	ECO_TOP_REPORT=$(BUILD)/signoff/shs_top_1100/report.json \
+	ECO_SCAN_PART_CHAINS=$(R13_PART_BUILD)/scan_chains_cts.txt \
+	ECO_SCAN_TOP_CHAINS=$(R13_TOP_BUILD)/reports/scan_chains_cts.txt \
+	ECO_CHECKS_BUILD=$(R13_CHECKS) FLAT_BUILD=$(R13_CHECKS)/flat ECO_TOP_SDC=$(R13_TOP_SDC) \
+	ECO_IR_SPLIT='$(R13_IR_SPLIT)'
+
+.PHONY: r13-spare-check-bad r13-part-check r13-part-check-routed r13-part-check-routed-bad r13-flat-timing r13-ir-split \
+	r13-check-scan-part r13-check-scan-top r13-cell-reports r13-cell-classes r13-equivalence \
+	r13-pin-order-check r13-pin-order-check-bad r13-pictures
+
+# Floorplan checks of the placed partition and its routed utilization, 54% within two points
+r13-part-check r13-part-check-routed r13-part-check-routed-bad: r13-%:
+	$(MAKE) --no-print-directory $(R13_PART_VARS) $*
+
+# Flat timing at 909 ps, IR split, scan shift through the reordered chains, cell reports
+r13-flat-timing r13-ir-split r13-check-scan-part r13-check-scan-top r13-cell-reports: r13-%:
+	$(MAKE) --no-print-directory $(R13_CHECK_VARS) eco-$*
+
+# Standard cells by origin at each level
+r13-cell-classes:
+	@mkdir -p $(R13_CHECKS)
+	@for level in shs_part shs_top; do \
+	  netlist=$(BUILD)/$${level}_1100/final/$$level.v; \
+	  $(CELL_CLASSES) $$netlist $(CELL_CLASSES_LEFS) --json $(R13_CHECKS)/cell_classes_$$level.json \
+	    > $(R13_CHECKS)/cell_classes_$$level.txt.new || exit 1; \
+	  mv $(R13_CHECKS)/cell_classes_$$level.txt.new $(R13_CHECKS)/cell_classes_$$level.txt; \
+	  grep -E '^(hold|setup rebuffer|standard cells) +[0-9]' $(R13_CHECKS)/cell_classes_$$level.txt | sed "s/^/$$level: /"; \
+	done
+
+# Equivalence of the routed partition, with its chains reordered and its spares in,
+# against the grade's RTL (revision 2 from the patched copy)
+$(eval $(call signature,$(R13_CHECKS)/equivalence.sig,$(R13_PART_BUILD)/final/shs_part.v $(R13_PART_NETLIST) \
+	$(R13_PART_RTL) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS)))
+$(R13_CHECKS)/equivalence/passed: $(R13_CHECKS)/equivalence.sig
+	$(call equivalence,shs_part,$(R13_PART_BUILD)/final/shs_part.v,$(R13_PART_RTL),$(R13_PART_BUILD)/synth/stages,$(@D),fakeram7_64x256)
+	touch $@
+
+r13-equivalence: $(R13_CHECKS)/equivalence/passed
+
+# Drop-in: both levels keep the edges, order and layers of release 1.0's pin tables,
+# which the 1.2 base keeps too (sign-off's frozen check holds them to the 1.2 base)
+r13-pin-order-check:
+	@failed=0; \
+	for level in shs_part shs_top; do \
+	  python3 scripts/pin_order.py --def $(BUILD)/$${level}_1100/final/$$level.def --level $$level \
+	    --check-order $(PIN_DOCS)/$${level}_pins.csv || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Bad input: release 1.1's, two pins of the partition's north edge traded, on the grade's DEF
+r13-pin-order-check-bad: $(R13_PART_BUILD)/final/shs_part.def
+	$(MAKE) --no-print-directory r11-pin-order-check-bad R11_PART_BUILD=$(R13_PART_BUILD) R11_CHECKS=$(R13_CHECKS)
+
+# Small copies of the grade's pictures for the documents
+r13-pictures:
+	@for file in $(R13_TOP_BUILD)/shs_top_route.png $(R13_PART_BUILD)/shs_part.png; do \
+	  test -s $$file || { echo "r13-pictures: $$file is missing; make r13-layout draws it"; exit 1; }; done
+	convert $(R13_PART_BUILD)/shs_part.png -resize 600x doc/images/shs_part_1100.png
+	convert $(R13_TOP_BUILD)/shs_top_route.png -resize 640x doc/images/shs_top_1100.png
+
+# Bad input of the spare check, as in release 1.2: the grade's placed partition with one
+# spare taken out and another given a banned master, on which the check must name both
+R13_SPARE_BAD_DEF := $(R13_CHECKS)/shs_part_spares_bad.def
+
+r13-spare-check-bad: $(R13_PART_BUILD)/reports/spares_5_place.txt
+	@mkdir -p $(R13_CHECKS)
+	awk '$$1 == "-" && $$2 == "spare_c00_nand2_0" {skip = 1} skip {if ($$NF == ";") skip = 0; next} \
+	  $$1 == "-" && $$2 == "spare_c01_inv_0" {$$3 = "INVxp33_ASAP7_75t_SL"} {print}' \
+	  $(R13_PART_BUILD)/5_place.def > $(R13_SPARE_BAD_DEF)
+	@if $(SPARE_CHECK) --def $(R13_SPARE_BAD_DEF) --spares $(R13_PART_BUILD)/spares/spares.csv \
+	  > $(R13_CHECKS)/spares_bad.txt; then \
+	  cat $(R13_CHECKS)/spares_bad.txt; echo "r13-spare-check-bad: the DEF with a lost and a banned spare passed"; exit 1; fi
+	@cat $(R13_CHECKS)/spares_bad.txt
+	@grep -q '^FAIL spare_c00_nand2_0: missing' $(R13_CHECKS)/spares_bad.txt \
+	  && grep -q '^FAIL spare_c01_inv_0: INVxp33_ASAP7_75t_SL is banned' $(R13_CHECKS)/spares_bad.txt \
+	  || { echo "r13-spare-check-bad: the check did not name both spares"; exit 1; }
+	@echo "r13-spare-check-bad: the DEF with a lost and a banned spare failed as expected"
+

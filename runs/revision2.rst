@@ -202,7 +202,7 @@ revision 2 RTL, revision 1's ``nan`` case              tag 42, result 0, expecte
 revision 1 RTL, bench expecting revision 2's ``ID``    register 000 reads 53485301,
                                                        expected 53485302
 revision 2 with the NaN pixel's mask bit cleared       tag 40, mask 0, expected f
-instead (the fault of design review row S1)
+instead (the fault of design review row U1)
 ``nan`` with one L1 count raised by 1                  81 L1 line requests, expected 82
 =====================================================  ==================================
 

@@ -37,14 +37,25 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set first [[[lindex $loads 0] getInst] getMaster]
+  set cell $port_buffer
   if {[llength $loads] == 1 && [regexp {^SDF} [$first getName]]} {
-    continue
+    # Settings may buffer an input that meets one flop too, with a cell of its own,
+    # here rather than in the routed ECO, so that every stage places and routes it.
+    if {![info exists pin_buffer_single_flop]} {
+      continue
+    }
+    set cell $pin_buffer_single_flop
   }
-  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $port_buffer \
+  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $cell \
     -buffer_name port_buffer_$buffered -net_name port_net_$buffered
   incr buffered
 }
 puts "input buffers: $buffered"
+# Settings may keep every input buffer through the repairs, which could otherwise take
+# one out and leave the routed ECO to put it back.
+if {[info exists keep_input_buffers] && $keep_input_buffers && $buffered} {
+  set_dont_touch [get_cells port_buffer_*]
+}
 
 # Repair
 # scan_en is held at 0 in the functional mode, so its case analysis is lifted while the

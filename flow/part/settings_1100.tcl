@@ -77,6 +77,13 @@ set scan_balance 0.10
 # Placement
 set place_density 0.50
 set port_buffer BUFx4_ASAP7_75t_R
+# An input that meets one flop gets a BUFx2 at its pin here, kept by every stage. The
+# routed ECO used to put these in after routing, about 700 at once along the north
+# edge, where the staging SRAMs leave no rows under the dq_ pins; its incremental global
+# route then overflowed by 91 tracks on the grade and 255 on the reserve trial, whose
+# detailed route left 380 violations at the west SRAM's north-east corner.
+set pin_buffer_single_flop BUFx2_ASAP7_75t_R
+set keep_input_buffers 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_SL ICG*_SL DHL*_SL DLL*_SL DFF*_SL}
 
 # Timing corners
@@ -109,10 +116,11 @@ set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # Routed ECO
 set routed_eco 1
 set eco_setup_margin 5
-# Hold is repaired to 12 ps, since the slew pass after it gives the hold cells on the
-# long wires to the staging SRAMs stronger drivers, which took 15 ps off those paths
-# with the spares in (-3.8 ps at FF with a margin of 6).
-set eco_hold_margin 12
+# Hold is repaired to 18 ps. With release 1.2's 12 ps the grade's partition read
+# +6.6 ps at FF after the slew pass and routing, and sign-off +2.0 ps (run W36), on a
+# write-data input of a staging SRAM; hold inside a block reads 4 to 6 ps worse in flat
+# timing than alone.
+set eco_hold_margin 18
 # Inputs that lost the hold cells at their pins get a small buffer there instead.
 set eco_port_buffer BUFx2_ASAP7_75t_R
 # Slew is repaired to 310 ps against the limit of 320, since sign-off read one hold

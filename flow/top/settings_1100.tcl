@@ -138,7 +138,9 @@ set groute_setup_margin 20
 set groute_hold_margin -10
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set eco_hold_margin 8
-set eco_setup_margin 10
+# At 909 ps the routed top read +8.7 ps before its ECO and -6.3 ps after it (run H3):
+# the ECO's hold cells move cells and wires, so setup is repaired to 25 ps here.
+set eco_setup_margin 25
 set hclk_delay_cell HB4xp67_ASAP7_75t_L
 set hclk_delay_tolerance 10
 set hclk_delay_cells_max 40

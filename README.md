@@ -73,7 +73,7 @@ step of 35, `r12-pin-order-check-bad`, which had no rule; commit b470a69 adds it
 | Hold at SS and FF, partition / top | no negative slack | +9.9 / +10.2 ps | +8.1 / +11.2 ps | +8.1 / +11.2 ps |
 | Flat timing, functional mode (setup SS / hold FF) | no negative slack | +41.5 / +10.0 ps | +40.4 / +7.8 ps | +24.1 / +8.2 ps |
 | Static IR drop on VDD, partition / top / sum | 1% / 2% / 3% | 0.31 / 1.90 / 2.14% | 0.21 / 1.90 / 2.11% | 0.21 / 1.90 / 2.11% |
-| Port-register clock arrivals, ECO against base | S4 | -- | -- | largest shift 1.83 ps (5 ps allowed) |
+| Port-register clock arrivals, ECO against base | U4 | -- | -- | largest shift 1.83 ps (5 ps allowed) |
 | Partition utilization, routed | 54% within two points | 54.1% | 55.3% | the same cells |
 | Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same | the same |
 | SLVT share, partition / top | at most 35% | 2.7% / 7.6% | 4.2% / 6.2% | the same cells |
