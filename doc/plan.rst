@@ -541,12 +541,18 @@ Revision 2
 ~~~~~~~~~~
 
 Revision 2 compares a D32F NaN reference unordered, and its ``ID`` register reads
-0x53485302 (specification, section Revision 2). The RTL holds both revisions, and the macro
-``SHS_REVISION_2`` picks the second when the RTL is read. The design descriptions of
-revision 2 (``designs/shs_part_r2.json`` and ``designs/shs_top_r2.json``) define it for
-the RTL and for the testbench, which then expects the new ``ID`` value and reads its
-cases from ``tests/cases_r2``. Every other configuration reads revision 1, whose
-synthesized netlists are byte for byte those of release 1.1.
+0x53485302 (specification, section Revision 2). Revision 2 was asked for as an ECO, so
+the frozen RTL in ``rtl/`` keeps its freeze text (commit 38359f5) and revision 2's
+change is the patch ``eco/r2/revision2.patch``, which make applies to a copy of
+``rtl/`` in ``build/rtl_r2`` (``make rtl-r2``). Revision 2's synthesis, unit count and
+equivalence proofs read that copy, and so do its design descriptions
+(``designs/shs_part_r2.json`` and ``designs/shs_top_r2.json``). Their testbench defines
+the macro ``SHS_REVISION_2``, with which it expects the new ``ID`` value and reads its
+cases from ``tests/cases_r2``; the RTL has no macro. Every other configuration reads
+revision 1 from ``rtl/``. Until release 1.3 the change stood in the frozen files behind
+that macro; the four synthesized netlists of both revisions kept their bytes when it
+moved into the patch, and ``make netlist-check`` holds them to
+``runs/netlists.sha256``.
 
 In the partition the data stage marks a D32F NaN (exponent 255, a fraction that is not
 zero, either sign, any tile mode) with grid bits 31 and 0 set and ``inexact`` set, and

@@ -319,8 +319,10 @@ Reference       Function  Revision 1  Revision 2
 ``0x7F800000``  GEQUAL    65,535      65,535
 ==============  ========  ==========  ==========
 
-The revision is chosen when the RTL is read: with the macro ``SHS_REVISION_2``
-defined it is revision 2, else revision 1. The data stage marks a D32F NaN with
+The revision is chosen by the sources that are read: ``rtl/`` is revision 1, and
+revision 2 is that RTL with the patch ``eco/r2/revision2.patch`` applied to a copy
+(the testbench takes the macro ``SHS_REVISION_2`` for revision 2's expectations). The
+1.1 GHz grade of release 1.3 is revision 2. The data stage marks a D32F NaN with
 grid bits 31 and 0 set and ``inexact`` set, a pair that no other reference gives.
 Because no D32F tap lies above 0x80000000, LESS, EQUAL and LEQUAL already fail and
 NOTEQUAL passes for such a reference, and each lane fails GREATER and GEQUAL for a

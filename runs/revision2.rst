@@ -9,6 +9,26 @@ checked that revision 1 still builds the same netlists and passes its bench, and
 that revision 2 passes its own. They ran on the working tree at commits b17ee6d to
 35f7153.
 
+Where revision 2 lives since release 1.3
+----------------------------------------
+
+Revision 2 was asked for as an ECO, and the requirements keep the frozen RTL at its
+freeze text, so release 1.3 moved the change out of ``rtl/``. ``rtl/`` is again the
+text of the frozen commit 38359f5, and the revision-2 lines below are the patch
+``eco/r2/revision2.patch``, with the ``ifdef`` blocks resolved to revision 2. Make
+copies ``rtl/`` to ``build/rtl_r2`` and applies the patch there (``make rtl-r2``);
+revision 2's synthesis, ``make r2-cost``, ``make r2-equivalence`` and the design
+descriptions ``designs/shs_*_r2.json`` read the copy. The bench keeps the macro for its
+own expectations. After the move the four synthesized netlists of both revisions were
+byte for byte those of before (partition and top: 41fcc4fa and e95ab3ad for revision
+1, a2a2136d and 68b0609c for revision 2), so no equivalence proof between the old and
+new revision-2 netlists was needed; ``make netlist-check`` holds all four to
+``runs/netlists.sha256``, and ``make r2-cost`` gave the same report. The sign-off
+command's lock, design, bench and rtl checks of ``shs_part_r12_eco`` passed on the
+copy. The 1.1 GHz grade reads its own copy, ``build/rtl_1100``, the same patch
+applied with none of its own after it. The text below describes the change as it
+first stood behind the macro.
+
 The change
 ----------
 

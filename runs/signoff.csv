@@ -17,18 +17,18 @@ shs_part,wire_length_um,267139
 shs_part_1100,bench_hit_latency_cycles,13
 shs_part_1100,bench_miss_added_cycles,6
 shs_part_1100,bench_quads_per_1000_cycles,1000
-shs_part_1100,cell_area_um2,5418.63
+shs_part_1100,cell_area_um2,5440.31
 shs_part_1100,core_area_um2,15433.6
 shs_part_1100,die_area_um2,15985.1
 shs_part_1100,excepted_endpoints,0
 shs_part_1100,exceptions,1
-shs_part_1100,hold_slack_ns,0.002025
+shs_part_1100,hold_slack_ns,0.016308
 shs_part_1100,period_ns,0.909
-shs_part_1100,power_mw,15.4037
-shs_part_1100,setup_slack_ns,0.039806
+shs_part_1100,power_mw,15.3334
+shs_part_1100,setup_slack_ns,0.043033
 shs_part_1100,synth_cells,28738
 shs_part_1100,timed_endpoints,31126
-shs_part_1100,wire_length_um,290536
+shs_part_1100,wire_length_um,291187
 shs_part_eco,bench_hit_latency_cycles,13
 shs_part_eco,bench_miss_added_cycles,6
 shs_part_eco,bench_quads_per_1000_cycles,1000

@@ -33,13 +33,24 @@ set hclk_pin [[ord::get_db_block] findBTerm hclk]
 set hclk_place [lmap value [lrange [[$hclk_pin getBBox] ll] 0 1] {expr {$value / 1000.0}}]
 set gap [expr {[mean_register_arrival sclk] - [mean_register_arrival hclk]}]
 set delay_cells 0
+# Settings may name a smaller delay cell for the last gap, once it is under one step of
+# the large cell, so that hclk does not end up a whole step late.
+set step 0
 while {$gap > $hclk_delay_tolerance} {
   if {[incr delay_cells] > $hclk_delay_cells_max} {
     error "hclk still $gap ps ahead of sclk after $hclk_delay_cells_max delay cells"
   }
-  insert_buffer -net hclk -buffer_cell $hclk_delay_cell -location $hclk_place -buffer_name hclk_delay
+  set cell $hclk_delay_cell
+  if {[info exists hclk_delay_fine_cell] && $step > 0 && $gap < $step} {
+    set cell $hclk_delay_fine_cell
+  }
+  insert_buffer -net hclk -buffer_cell $cell -location $hclk_place -buffer_name hclk_delay
   estimate_parasitics -placement
+  set before $gap
   set gap [expr {[mean_register_arrival sclk] - [mean_register_arrival hclk]}]
+  if {$cell eq $hclk_delay_cell} {
+    set step [expr {$before - $gap}]
+  }
 }
 puts "hclk delay: $delay_cells cells of $hclk_delay_cell, hclk registers [format %.1f $gap] ps ahead of sclk's"
 detailed_placement

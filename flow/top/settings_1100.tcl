@@ -142,6 +142,11 @@ set eco_hold_margin 8
 # the ECO's hold cells move cells and wires, so setup is repaired to 25 ps here.
 set eco_setup_margin 25
 set hclk_delay_cell HB4xp67_ASAP7_75t_L
+# The last hclk delay cell is a small one once the gap is under one large step. With the
+# large cell alone hclk ended 51.6 ps behind sclk's registers (run H5), and the hold
+# repair of shift then put four delay cells on the AHB read data, which took the
+# functional path from ahb_haddr to -19.9 ps.
+set hclk_delay_fine_cell HB1xp67_ASAP7_75t_L
 set hclk_delay_tolerance 10
 set hclk_delay_cells_max 40
 
