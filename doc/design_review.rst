@@ -619,3 +619,120 @@ record.
      - both steps in the clone of W34 at commit b470a69; ``make eco12-layout`` twice
        in that clone at f0cf911; the whole ``make signoff`` in W35
      - passes: W35, 36 steps and none failed.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.1 GHz grade of both levels, from revision 2 (plan, section
+Release 1.3: the 1.1 GHz grade). Its plan was reviewed as the first one was: one
+reviewer who had no part in it read the requirements and the whole plan and recomputed
+its budgets at 909 ps, and rows G1 to G4 are that review's faults. The layouts and
+trials of the grade then changed the plan five more times, in rows G5 to G9. The runs
+are in the release's record (H1 to H6, J1 to J3, W36 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 16 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The plan named two hit-path wires that may bind, the dispatch broadcast and the
+       result wires, against one spare edge (13 of 14). A register on each gives 15
+       and fails the hit latency. The miss path has two spare edges (6 of 8).
+     - high
+     - At most one retiming register on the hit path, at the worst wire of a placed
+       run at 909 ps, every other band wire closed by placement and repeaters; at
+       most two on the miss path; the credit loops counted again.
+     - the bench's ``hit_latency_cycles``, ``miss_added_cycles`` and throughput on the
+       grade's RTL and netlists; placed timing at 909 ps before any RTL change
+     - passes: no path missed after the first levers, so no register was added. The
+       placed top read -91.6 ps on the dispatch broadcast to P3 (ideal clocks, H6);
+       the routed top meets setup (H6). Bench 13, 6 and 1,000 in W37 and W38.
+   * - G2
+     - The grade kept release 1.2's spare pool but dropped its reserve at the compare
+       register and the inexact flags, so a later change of revision 2's size, made
+       metal-only on the grade, would miss.
+     - high
+     - The grade keeps a reserve there, sized by a trial: the grade's floorplan,
+       settings and reserve on revision 1's netlist, revision 2 made on it by release
+       1.2's metal-only ECO, setup met at SS at the layout's timer.
+     - ``make r13-trial`` (runs J1 to J3), and the grade's sign-off with the reserve
+       in its layout constraints
+     - passes: with 70 ps the trial's ECO read -11.0 ps (J2, a cost of 130 ps at the
+       compare register); with 140 ps it meets setup at SS with +36.5 ps (J3). The
+       grade carries 140 ps from H4 on (W37).
+   * - G3
+     - A budget read as 45 ps of input delay hid the band wires, and useful skew
+       chosen from one level's report at a partition edge register either takes time
+       from the top's wire or breaks hold at FF for the nearest instance.
+     - medium
+     - At least half the period outside each partition port for setup and 5% outside
+       every input for hold; useful skew at partition edge registers only from flat
+       reports at SS and FF across all four instances.
+     - flat timing at SS and FF in both modes on the grade's top, and the
+       port-register spread at both levels
+     - passes: the constraints give 454.5 ps and 45.45 ps; no useful skew was used,
+       since the flat reports showed no edge register with slack on one side and none
+       on the other (see the release record for the flat figures).
+   * - G4
+     - The plan put the grade's RTL change behind a macro in the frozen files, as
+       revision 2 was; the requirements keep the frozen RTL as it is, with an ECO's
+       change as a patch in ``eco/`` applied to a copy.
+     - high
+     - ``rtl/`` back to its freeze text; revision 2 the patch
+       ``eco/r2/revision2.patch`` applied by make to a copy; a grade change would be
+       a second patch on it; ``make signoff`` holds the four synthesized netlists of
+       both revisions to their checksums.
+     - ``make netlist-check`` and its bad input in ``make signoff``; 1.2's, 1.1's and
+       1.0's layouts rebuilt on the working tree
+     - passes: all four netlists kept their bytes; the layouts of 1.0, 1.1 and 1.2's
+       base rebuilt byte for byte. The whole ``make signoff-1.2``, ``signoff-1.1``
+       and ``signoff-1.0`` were not run again (open).
+   * - G5
+     - The routed ECO put a pin buffer on each input that met a flop, about 700 to
+       900 at once along the north edge, where the west staging SRAM leaves no rows
+       under the ``dq_`` pins. Its incremental global route overflowed by 91 tracks on
+       H2 and by 255 on the trial J1, whose detailed route left 380 violations.
+     - high
+     - In the grade each input that meets one flop gets its ``BUFx2`` at placement,
+       kept by every stage (``pin_buffer_single_flop``, ``keep_input_buffers``); the
+       routed ECO then puts none in.
+     - the grade's partition routes (H4) and the trial's base (J2, J3)
+     - passes: no pin buffer put back in H4; routed clean in H4, J2 and J3.
+   * - G6
+     - The routed ECO's slew pass gave 12 hold cells on the staging SRAMs' write-data
+       wires SLVT ``BUFx2`` drivers, and hold at FF missed by 11.6 ps (H1).
+     - high
+     - In the grade the pass keeps the hold cells and buffers their nets
+       (``eco_slew_keep_hold_cells``).
+     - the routed partition's timing and sign-off ``slack``
+     - passes: +6.6 ps in H2, +18.0 ps in H4 (layout), +16.3 ps in W37.
+   * - G7
+     - With hold repaired to 12 ps the grade's partition read +2.0 ps at FF in
+       sign-off (W36), less than the 4 to 6 ps that flat timing reads worse inside a
+       block.
+     - medium
+     - The grade's routed ECO repairs hold to 18 ps.
+     - sign-off ``slack`` of the partition and flat timing
+     - passes: +16.3 ps in W37.
+   * - G8
+     - The top's ``hclk`` delay of large cells left ``hclk`` 51.6 ps behind ``sclk``,
+       the hold repair of ``shift`` put four delay cells on an AHB read-data bit, and
+       the functional path from ``ahb_haddr`` missed by 19.9 ps (H5).
+     - medium
+     - In the grade the last delay cell is a small one once the gap is under one large
+       step (``hclk_delay_fine_cell``).
+     - the top's final timing and sign-off ``slack``
+     - passes: ``hclk`` 11.3 ps behind, +15.2 ps setup in H6.
+   * - G9
+     - At 909 ps the routed top read +8.7 ps before its ECO and -6.3 ps after its hold
+       cells moved cells and wires (H3), on the dispatch broadcast to P3.
+     - medium
+     - The grade's routed top is repaired to 25 ps of setup, not 10.
+     - the top's final timing, flat timing and sign-off ``slack``
+     - passes: every ``sclk`` path +12.8 ps or more in H5; +15.2 ps in H6.

@@ -736,3 +736,65 @@ the tap register's QN outputs alone cost 49 ps, which the mapping cannot avoid, 
 base keeps a reserve there. X5 also weighted the late cells more, penalized wider
 forms and fixed a lookup in the mapping. In X6 hold reads +11.2 ps at FF, and the
 port-register arrivals moved by at most 1.69 ps.
+
+
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is a faster grade of the same block: ``sclk`` at 909 ps in ``func`` at SS,
+with revision 2's function, and everything else as before (``hclk`` 500 MHz,
+``shift`` 100 MHz, 30 ps and 8 ps of uncertainty, 5% OCV). It drops in for the 1.0 GHz
+part, so both levels keep the 1.2 base's outline, pin order, pin layers and channels,
+and it is a new layout of both levels from revision 2's RTL (``make r13-layout``,
+builds ``build/shs_part_1100`` and ``build/shs_top_1100``; configurations
+``shs_part_1100`` and ``shs_top_1100``). Releases 1.0, 1.1 and 1.2 keep their own
+settings, builds and configurations, and the grade's flow changes sit behind settings
+that only the grade's settings files set.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade reads a copy of the frozen RTL with revision 2's patch applied
+(``build/rtl_1100``); a change of the grade's own would be a second patch on the same
+copy, and none was needed. Its constraints are release 1.1's at 909 ps with each port
+budget the same share of the period (half the period outside each partition port, 5%
+outside every partition input for hold, 45.45 ps), and the reset and crossing bounds of
+one ``sclk`` period. Synthesis reads them, and gives the partition 28,738 cells with
+27.5% LVT (28,440 and 17.3% at 1.0 GHz).
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade starts from release 1.2's base settings and spare pool, on the 1.2 core
+(``core_size`` 150.822 x 102.330 um), and changes these, each for a failing case of
+its own (design review rows G5 to G9):
+
+=============================================  =============================================
+Setting                                        Why
+=============================================  =============================================
+ECO reserve 140 ps at ``u_compare.pass`` and   trials J2 and J3 of the metal-only ECO on
+``u_data.inexact`` (layout constraints)        the grade's layout of revision 1 (row G2)
+``BUFx2`` at each input that meets one flop,   the routed ECO's late pin buffers overflowed
+put in at placement and kept                   the north edge under the ``dq_`` pins (G5)
+slew pass keeps the hold cells                 it gave them faster drivers; FF hold -11.6 ps
+                                               on the staging SRAMs' write data (G6)
+partition hold repaired to 18 ps (was 12)      sign-off read +2.0 ps at FF with 12 (G7)
+small last ``hclk`` delay cell at the top      ``hclk`` ended 51.6 ps behind ``sclk``, which
+                                               took an AHB read path to -19.9 ps (G8)
+top's routed repair to 25 ps of setup (was     the routed top fell from +8.7 ps to -6.3 ps
+10)                                            across its ECO (G9)
+=============================================  =============================================
+
+The levers for the 91 ps that the period lost were taken in the plan's order:
+threshold voltage (synthesis at 909 ps took 10 points more LVT in the partition, and
+the repairs swap to SLVT where it gains), sizing and buffering (the top's routed
+repair), placement (the pin buffers), clock (``hclk`` alone). No useful skew was put at
+any register, and no RTL retiming was needed: the hit and miss latencies stay at 13
+and 6 cycles. The release record gives the worst paths before and after each change.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The logic's power rises about in step with the clock and the SRAMs' estimates stay at
+3 mW and 1 mW. The static IR budget is shared out as 0.75% in the partition and 2.25% at
+the top for this grade, with the sum at 3%.

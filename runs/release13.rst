@@ -1,0 +1,220 @@
+Release 1.3: the 1.1 GHz grade
+===============================
+
+Release 1.3 is a faster grade of the block: ``sclk`` at 1.1 GHz (909 ps) in ``func``,
+at the same slow corner (SS, 0.63 V, 100 C), with revision 2's function. ``hclk``
+stays at 500 MHz, ``shift`` at 100 MHz, the uncertainty at 30 ps for setup and 8 ps
+for hold, and the OCV at 5%. The grade drops in for the 1.0 GHz part: both levels keep
+the 1.2 base's outline, pin order, pin layers and channels. It is a new layout of both
+levels, not an ECO (plan, section Release 1.3). The layouts are built by ``make
+r13-layout`` (builds ``build/shs_part_1100`` and ``build/shs_top_1100``), and the
+configurations are ``shs_part_1100`` and ``shs_top_1100``, which include the locked
+limits of the grade. Runs H1 to H6 are layouts of the grade, J1 to J3 the trials of
+the ECO reserve, and W36 to W40 whole sign-off runs. Each figure names its run; the
+runs ran on the working tree at the commit that followed them, and the settings of
+each are given with it.
+
+Frozen RTL and revision 2 (design review row G4)
+-------------------------------------------------
+
+``rtl/`` is back at its freeze text (commit 38359f5). Revision 2 is the patch
+``eco/r2/revision2.patch``, which make applies to a copy of ``rtl/``: ``build/rtl_r2``
+for revision 2's own targets and configurations, and ``build/rtl_1100`` for the grade,
+which adds no patch of its own (no RTL change was needed, see below). The record of
+revision 2 says where it now lives. After the move, all four synthesized netlists kept
+their bytes:
+
+==========================  ============  =====================================
+Netlist                     sha256        Note
+==========================  ============  =====================================
+revision 1, partition       41fcc4fa...   also in ``runs/frozen.sha256``
+revision 1, top             e95ab3ad...   also in ``runs/frozen.sha256``
+revision 2, partition       a2a2136d...   before and after the move
+revision 2, top             68b0609c...   before and after the move
+==========================  ============  =====================================
+
+``make netlist-check`` holds all four to ``runs/netlists.sha256`` (written once by
+``make netlist-record``) and is the second step of ``make signoff``; its bad input
+(``make netlist-check-bad``) changes one checksum and must fail on it. Since revision
+2's netlist kept its bytes, no equivalence proof between the old and new netlists was
+needed. The sign-off command's lock, design, bench and rtl checks of
+``shs_part_r12_eco`` passed on the copy.
+
+The flow changes of the grade are all behind settings that only the grade's settings
+files set. After them, ``make r12-layout``, ``make r11-layout`` and ``make frozen``
+rebuilt release 1.2's base layouts (14 files of both levels), release 1.1's (8 files)
+and release 1.0's 16 frozen files byte for byte on the working tree. The ECO layouts
+of 1.2 read only their base's files and their own scripts, which did not change.
+
+Constraints
+-----------
+
+``constraints/shs_part_1100.sdc`` and ``constraints/shs_top_1100.sdc`` are release
+1.1's constraints at 909 ps, with every port budget the same share of the period:
+half the period outside each partition port for setup (454.5 ps), a quarter for the
+partition's ``srst_n``, and the inputs held to 5% outside (45.45 ps in ``func``, 50 ps
+in ``shift``, where 50 ps is 0.5% of 10 ns). The top keeps its shares (0.40 west, 0.50
+south, 0.45 AHB on ``hclk``, 0.35 and 0.50 on the notch edges), and the reset and
+crossing bounds are one ``sclk`` period, 909 ps. The partition's layout constraints
+(``constraints/shs_part_1100_layout.sdc``) add the ECO reserve below; sign-off reads
+the grade's constraints without it.
+
+Synthesis at 909 ps
+-------------------
+
+Synthesis reads the grade's constraints (``SYNTH_SDC``) and the same threshold
+voltages as before, LVT and RVT.
+
+=================  ================================  ================================
+Level              Revision 2 at 1.0 GHz             Revision 2 at 909 ps
+=================  ================================  ================================
+``shs_part``       28,440 cells, 17.3% LVT;          28,738 cells, 27.5% LVT;
+                   estimate met with 3 ps            estimate met with 11 ps
+``shs_top``        18,694 cells, 3.9% LVT;           18,788 cells, 5.6% LVT;
+                   estimate missed by 5 ps           estimate missed by 32 ps
+                                                     (reset synchronizer to
+                                                     ``qres_valid``)
+=================  ================================  ================================
+
+Placed runs at 909 ps and the levers
+------------------------------------
+
+The levers were taken in the plan's order: threshold voltage, sizing and buffering,
+placement, clock, then RTL. Each row gives the worst setup path before and after the
+change, at SS with the layout's timer (ideal clocks at placement, extracted wires
+from routing on).
+
+Partition
+~~~~~~~~~
+
+H1 laid revision 2 out at 909 ps with release 1.2's base settings, spares included,
+on the 1.2 core (``core_size``), with release 1.2's 70 ps reserve. Placed with ideal
+clocks the worst path was +36.2 ps, from ``u_weights.offset_frac_x[20]`` to
+``u_weights.tap_corner[46]`` (a carry chain of ``FAx1`` cells); the compare register
+had +74.9 ps with its reserve. The flow's repair swaps cells to SLVT where that gains
+(the first lever): the routed partition had 4.6% SLVT in H2 and 4.2% in H4, against
+4.2% in the 1.2 base. No partition path missed setup at any stage after that, so no
+further lever was taken for setup.
+
+=====  ================================================  ===================  ==================
+Run    Change                                            Setup SS (layout)    Hold FF (layout)
+=====  ================================================  ===================  ==================
+H1     release 1.2's settings at 909 ps                  +26.9 ps             -11.6 ps
+H2     slew pass keeps the hold cells                    +26.9 ps             +6.6 ps
+H4     inputs buffered at placement, reserve 140 ps,     +33.8 ps             +18.0 ps
+       hold repaired to 18 ps
+=====  ================================================  ===================  ==================
+
+* H1 missed hold at FF by 11.6 ps on the staging SRAMs' write data (for example
+  ``u_raw.rr_data_q[230]`` to ``u_stage_even.u_ram/wd_in[230]``). The routed ECO's
+  slew pass had given 12 hold cells on those long wires SLVT ``BUFx2`` drivers.
+  With ``eco_slew_keep_hold_cells`` the pass keeps the hold cells and buffers their
+  nets instead (H2: +6.6 ps at FF).
+* W36, the whole run on H2, passed, but read hold at FF +2.0 ps on the same kind of
+  path. Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
+  grade's partition repairs hold to 18 ps in its routed ECO (H4).
+* Trial J1 (below) showed that the routed ECO's pin buffers congest the north edge
+  (about 700 to 900 ``BUFx2`` put in at once under the ``dq_`` pins, where the west
+  staging SRAM leaves no rows). From H4 on each input that meets one flop gets its
+  ``BUFx2`` at placement and keeps it, and the routed ECO puts in none.
+
+Top
+~~~
+
+H3 laid the top out on H2's partition with release 1.2's settings. The placed worst
+path was the dispatch broadcast to the far partition; global route read the fill
+broadcast from ``u_meta.u_fill_data`` to P0 at -112 ps before repair; the routed top
+read +8.7 ps before its routed ECO and -6.3 ps after it, on the dispatch broadcast
+``u_dispatch.u_dispatch.q[156]`` to ``u_part3/dq_ref[73]``, a chain of nine small
+buffers over about 400 um. Flat timing of H3 read -5.6 ps on the same path.
+
+=====  ================================================  ===========================================
+Run    Change                                            Worst setup at SS (layout's final timing)
+=====  ================================================  ===========================================
+H3     release 1.2's settings at 909 ps                  -6.3 ps, ``u_dispatch.u_dispatch.q[156]``
+                                                         to ``u_part3`` (``dq_ref[73]``)
+H5     routed repair to 25 ps of setup (was 10)          -19.9 ps, ``ahb_haddr[4]`` to
+                                                         ``u_ahb.ahb_hrdata[10]`` (``hclk``); every
+                                                         ``sclk`` path +12.8 ps or more
+H6     small last ``hclk`` delay cell                    +15.2 ps, ``l2_fill_id[1]`` to
+                                                         ``u_miss.buffer_id[3]``
+=====  ================================================  ===========================================
+
+* H5: repairing to 25 ps on the extracted wires (sizing and buffering, the second
+  lever) took every ``sclk`` path to +12.8 ps or more (the dispatch broadcast to P3
+  +12.8 ps, the fill broadcast to P0 +25.2 ps). The new worst path was an AHB read:
+  the hold repair of ``shift``, where ``sclk`` and ``hclk`` are related, had put four
+  delay cells (about 390 ps at SS) after the read-data multiplexer of
+  ``u_ahb.ahb_hrdata[10]``. The tree's ``hclk`` delay, seven ``HB4xp67`` cells at its
+  root, had left ``hclk``'s registers 51.6 ps behind ``sclk``'s (each cell is about
+  60 ps), and the crossing from ``u_regs.held_rdata`` met hold in ``shift`` only with
+  those cells.
+* H6: the last ``hclk`` delay cell is an ``HB1xp67`` once the gap is under one large
+  step (a clock lever, on ``hclk`` alone), which left ``hclk`` 11.3 ps behind, and
+  the top ends at +15.2 ps of setup and +11.1 ps of hold at FF in the layout's timer.
+
+Useful skew (row G3) and RTL retiming (row G1)
+----------------------------------------------
+
+No useful skew was put at any register, at either level. The flat reports of the
+grade at SS and FF cover all four partition instances (``make r13-flat-timing``,
+below); they showed no partition edge register with slack on one side and none on the
+other, so the rule of row G3 gave no case for skew.
+
+No path missed after the first levers, so the RTL was not retimed and the grade adds
+no patch of its own. The bench measures 13 cycles on a hit and 6 added cycles on a
+miss (limits 14 and 8) and 1,000 quads per 1,000 cycles on the grade's RTL and its
+gate-level netlists (W37, W38), as in release 1.2. The credit loops are unchanged.
+
+ECO reserve and its trials (row G2)
+-----------------------------------
+
+The grade keeps release 1.2's spare pool: the same cluster counts by region (56 in
+the partition, 1,232 cells; 34 at the top, 748 cells), mix, ties and spare flops on
+the ungated ``sclk`` tree. The reserve at the compare register (``u_compare.pass``)
+and the inexact flags (``u_data.inexact``) is set by trials (``make r13-trial``): the
+grade's floorplan, settings and reserve laid out on revision 1's netlist synthesized
+at 909 ps (build ``build/shs_part_1100_trial``), and revision 2 made on that layout by
+release 1.2's metal-only ECO of the partition (``build/shs_part_1100_trial_eco``),
+then timed at SS with the grade's sign-off constraints. The trials are records, not
+releases.
+
+=====  ============================================  =====================  =========================
+Run    Base                                          Base setup at SS       ECO setup at SS
+=====  ============================================  =====================  =========================
+J1     reserve 70 ps, pin buffers in the routed ECO  the base's routed ECO  not reached
+                                                     left 380 router
+                                                     violations
+J2     reserve 70 ps, pin buffers at placement       +41.9 ps               -11.0 ps at
+                                                                            ``u_compare.pass[15]``
+J3     reserve 140 ps, pin buffers at placement      +38.7 ps; compare      +36.5 ps; changed
+                                                     register +183.6 ps     registers +96.7 ps or
+                                                                            more
+=====  ============================================  =====================  =========================
+
+* J1's base did not route: its routed ECO put about 936 pin buffers in at once, its
+  incremental global route overflowed by 255 tracks and detailed routing left 380
+  violations at the north-east corner of the west staging SRAM, under the ``dq_``
+  pins. The grade's own H2 had overflowed by 91 tracks at the same step and routed
+  clean. The pin buffers moved to placement (row G5).
+* J2: the ECO took 130 ps from the compare register (``pass[15]`` from +119.4 ps to
+  -11.0 ps; the absorbed ``AO332x1`` now drives the wire to spare clusters c32 and
+  c36, 73.5 ps, and two spare gates add 94 ps) and about 110 ps from the inexact flags
+  (+166.3 ps to +56.5 ps). Release 1.2's trials had cost up to 80 ps at 1.0 GHz.
+* J3: with the reserve at 140 ps, the cost with 10 ps to spare, the ECO layout meets
+  setup at SS with +36.5 ps. The grade's layouts from H4 on carry this reserve.
+
+The top's ECO (revision 2's ``ID``) was not tried on the grade: its patch is 14
+gates on the register read data, with no reserve at the top.
+
+Whole sign-off runs
+-------------------
+
+=====  ====================  ====================================  =========================
+Run    Configuration         Layout                                Verdict
+=====  ====================  ====================================  =========================
+W36    ``shs_part_1100``     H2                                    SIGNOFF PASS, +39.8 ps
+                                                                   setup, +2.0 ps hold
+W37    ``shs_part_1100``     H4                                    SIGNOFF PASS, +43.0 ps
+                                                                   setup, +16.3 ps hold
+=====  ====================  ====================================  =========================
