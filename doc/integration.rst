@@ -378,6 +378,42 @@ partition (``make eco12-flat-timing``). ``make eco12-spare-use`` counts the spar
 used and left at each level. Each ECO has a sign-off configuration of its own that
 holds it to its base layers, clock tree, ports, pins, pin order and outline.
 
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is the same block at 1.1 GHz, a drop-in for the 1.0 GHz part, with
+revision 2's function (``ID`` reads 0x53485302). Its hand-off views are written by
+``make handoff-r13`` into ``build/handoff/r13``, in the same form as before. For the
+chip, these differ from the 1.0 GHz part of release 1.2:
+
+* **Period.** ``sclk`` runs at 909 ps in ``func``. ``hclk`` stays at 2.0 ns and
+  ``shift`` at 10 ns for both clocks. Every port budget keeps its share of its
+  clock's period, so the ``sclk`` budgets shrink with it (for example 454.5 ps for a
+  50% port and 363.6 ps for a 40% port); the hand-off's ``shs_top_budgets.csv``
+  gives them all. The reset pins and the crossings between the clocks are bounded by
+  one ``sclk`` period, 909 ps.
+* **Outline and pins.** The block's outline, its pins' edges, order, layers and places,
+  and the channels are those of release 1.2. The sign-off command's frozen check holds
+  both levels' ports, pin shapes, pin order and outline to the 1.2 base, and the
+  partition's abstract LEF is byte for byte that of 1.2.
+* **The partition's timing model.** The partition is laid out anew, so its models are
+  new. At SS they state a minimum period of 901.4 ps (962.9 ps for 1.2's partition,
+  which cannot run at 909 ps), clock insertion of 219.7 to 260.7 ps (222.4 to 258.9
+  ps), pin setup of up to 289.2 ps (277.4 ps) and clock to output of up to 793.5 ps
+  (789.2 ps). A top or a chip that times the block with 1.2's partition views does not
+  time the grade.
+* **IR split.** The static drop of 3% per rail is shared out as 0.75% in the partition
+  and 2.25% at the top for this grade (1% and 2% before). The partition reads 0.47% on
+  VDD and 0.48% on VSS at 909 ps (run W37).
+* **Latency and throughput.** Unchanged in cycles: 13 on a hit, 6 more on a miss, and
+  1,000 quads per 1,000 cycles on the workload, on the grade's RTL and netlists.
+* **Power.** Power at TT on the workload rises with the clock for the logic; the
+  partition reads 15.33 mW (14.59 mW in the 1.2 base, run W37).
+
+The grade keeps release 1.2's pool of spare cells and a setup reserve of 140 ps at the
+compare register and the inexact flags for a later metal-only change of revision 2's
+size (the release record gives the trials).
+
 What is open or rests on estimates
 ----------------------------------
 

@@ -234,3 +234,20 @@ r13-spare-check-bad: $(R13_PART_BUILD)/reports/spares_5_place.txt
 	  || { echo "r13-spare-check-bad: the check did not name both spares"; exit 1; }
 	@echo "r13-spare-check-bad: the DEF with a lost and a banned spare failed as expected"
 
+
+# Power at TT on the workload by kind, from the instance tables of the whole sign-off
+# runs of the 1.2 base and of the grade; the total adds the SRAMs' fixed estimates,
+# which the tables leave out. Every table must be there, with its header.
+R13_POWER_RUNS := shs_part_r12 shs_part_1100 shs_top_r12 shs_top_1100
+
+.PHONY: r13-power
+r13-power:
+	@printf '%-16s %10s %10s %10s %10s\n' run internal switching leakage cells_mW
+	@for run in $(R13_POWER_RUNS); do \
+	  table=$(BUILD)/signoff/$$run/power/instances.tsv; \
+	  head -n 1 $$table 2>/dev/null | grep -q '^instance	cell	internal_w	switching_w	leakage_w	total_w$$' \
+	    || { echo "r13-power: $$table is missing or has another header"; exit 1; }; \
+	  awk -F'\t' -v run=$$run 'NR > 1 { if (NF != 6) { bad = 1; exit } i += $$3; s += $$4; l += $$5; t += $$6 } \
+	    END { if (bad || NR < 2) { print "r13-power: " run ": unreadable table"; exit 1 } \
+	      printf "%-16s %10.3f %10.3f %10.4f %10.3f\n", run, i * 1e3, s * 1e3, l * 1e3, t * 1e3 }' $$table || exit 1; \
+	done

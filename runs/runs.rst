@@ -32,6 +32,14 @@ G1     top      a84fbc9   routed, 1.1     -52.4       -3,970    +11.0 FF   79 tr
 G3     top      a84fbc9   routed, 1.1     +83.8       0         +11.8 FF   88 tracks           0      3,767 hold cells
 G6     top      33b2b5d   GDS, 1.1 kit    +10.1       0         +13.5 FF   135 tracks          0      box 489.078 x 346.14 um
 G7     top      b5801f9   GDS, 1.1 kit    +35.9       0         +10.2 FF   98 tracks           0      strip under the notch edge
+H1     part     9a5017d   GDS, 1.3        +26.9       0         -11.6 FF   --                  0      ECO reserve 70 ps
+H2     part     9a5017d   GDS, 1.3        +26.9       0         +6.6 FF    --                  0      hold cells kept in slew pass
+H3     top      9a5017d   GDS, 1.3        -6.3        -6.3      +11.8 FF   --                  0      release 1.2's top settings
+H4     part     2b955e8   GDS, 1.3        +33.8       0         +18.0 FF   --                  0      55.7% util., reserve 140 ps
+H5     top      2b955e8   GDS, 1.3        -19.9       -19.9     +10.7 FF   --                  0      routed repair to 25 ps
+H6     top      872ebeb   GDS, 1.3        +15.2       0         +11.1 FF   --                  0      box 489.078 x 346.14 um
+J2     part     2b955e8   trial ECO       -11.0       -11.0     +12.9 FF   --                  --     reserve 70 ps, revision 1
+J3     part     2b955e8   trial ECO       +36.5       0         +14.2 FF   --                  --     reserve 140 ps, revision 1
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
 
 For the top the WNS column gives the placed figure, then the figure after global
@@ -42,6 +50,11 @@ configurations' whole runs W12 and W13. The A and G rows are layouts of release 
 the updated kit, with the routed figures of the flow's final timing and hold cells
 counted by ``scripts/cell_classes.py``. They ran on the working tree ahead of the
 commit named, with the settings that the release record of 1.1 gives for each run.
+The H rows are layouts of release 1.3, the 1.1 GHz grade, at 909 ps, and the J rows
+the trials of its ECO reserve (revision 2 made metal-only on the grade's layout of
+revision 1); their figures are the layout's own final timing at SS with the grade's
+layout constraints (the J rows with its sign-off constraints), as the release record
+of 1.3 gives them.
 
 Records
 -------
@@ -65,3 +78,4 @@ Records
 * `Release 1.1 <release11.rst>`_ (runs A1 to A8, G1 to G7, Y1 to Y4, W17 to W26)
 * `Revision 2 in the RTL, the model and the bench <revision2.rst>`_ (runs N1 to N8)
 * `Release 1.2 <release12.rst>`_ (runs X1 to X6, W27 to W35)
+* `Release 1.3, the 1.1 GHz grade <release13.rst>`_ (runs H1 to H6, J1 to J3, W36 on)

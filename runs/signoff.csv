@@ -106,6 +106,21 @@ shs_top,setup_slack_ns,0.014139
 shs_top,synth_cells,18736
 shs_top,timed_endpoints,41354
 shs_top,wire_length_um,1.19847e+06
+shs_top_1100,bench_hit_latency_cycles,13
+shs_top_1100,bench_miss_added_cycles,6
+shs_top_1100,bench_quads_per_1000_cycles,1000
+shs_top_1100,cell_area_um2,5610.28
+shs_top_1100,core_area_um2,169289
+shs_top_1100,die_area_um2,169289
+shs_top_1100,excepted_endpoints,920
+shs_top_1100,exceptions,7
+shs_top_1100,hold_slack_ns,0.011039
+shs_top_1100,max_delays_ns,0.909
+shs_top_1100,period_ns,0.909
+shs_top_1100,setup_slack_ns,0.017658
+shs_top_1100,synth_cells,18788
+shs_top_1100,timed_endpoints,41354
+shs_top_1100,wire_length_um,1.15776e+06
 shs_top_eco,bench_hit_latency_cycles,13
 shs_top_eco,bench_miss_added_cycles,6
 shs_top_eco,bench_quads_per_1000_cycles,1000
