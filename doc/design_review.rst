@@ -676,9 +676,12 @@ are in the release's record (H1 to H6, J1 to J3, W36 on).
        reports at SS and FF across all four instances.
      - flat timing at SS and FF in both modes on the grade's top, and the
        port-register spread at both levels
-     - passes: the constraints give 454.5 ps and 45.45 ps; no useful skew was used,
-       since the flat reports showed no edge register with slack on one side and none
-       on the other (see the release record for the flat figures).
+     - passes: the constraints give 454.5 ps and 45.45 ps. Flat timing of H6 across
+       all four instances: setup +21.1 ps at SS and hold +10.7 ps at FF in ``func``,
+       and at the partitions' edge registers setup +28.4 ps at SS and hold +22.5 ps at
+       FF, so no edge register had slack on one side and none on the other and no
+       useful skew was used. Port-register spread 11.6 ps in the partition (W37) and
+       18.3 ps at the top (W38), against 45.45 ps.
    * - G4
      - The plan put the grade's RTL change behind a macro in the frozen files, as
        revision 2 was; the requirements keep the frozen RTL as it is, with an ECO's

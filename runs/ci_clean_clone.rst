@@ -70,3 +70,18 @@ is still the top's bench and mutants, which this change does not touch.
 The project's CI ran the same steps on commit 50dbc80 and passed in 547 s, within the
 aim; the 22 minutes of C5 are those of four CPUs of this machine, shared with other
 runs.
+
+Run C6: CI on the 1.1 GHz grade (release 1.3)
+---------------------------------------------
+
+From commit b94b771 the partition's chain of ``make ci`` lays out release 1.3's
+partition, the 1.1 GHz grade, through placement on the updated kit: ``r13-synth``
+(revision 2 from the patched copy, synthesized at 909 ps, and the grade's top), then
+``ci-r13-place``, the floorplan check, the equivalence proof of the placed netlist
+against the grade's RTL, the early checks of ``shs_part_1100`` on the placed DEF,
+scan shift and its bad input, and the spare check's bad input. C6 ran ``.ci/run`` in a
+fresh clone of b94b771 with an empty HOME, on this machine while a whole sign-off run
+of the grade's top (W38) and a flat timing run shared its CPUs: all 25 steps passed in
+635 s (``ci: 25 passed, 0 failed``). The longest chain was again the top's bench and
+mutants (``mutants-shs_top`` 507 s); the partition's chain took about 6 minutes, most
+of it the early checks (230 s).

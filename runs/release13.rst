@@ -157,9 +157,23 @@ Useful skew (row G3) and RTL retiming (row G1)
 ----------------------------------------------
 
 No useful skew was put at any register, at either level. The flat reports of the
-grade at SS and FF cover all four partition instances (``make r13-flat-timing``,
-below); they showed no partition edge register with slack on one side and none on the
-other, so the rule of row G3 gave no case for skew.
+grade (``make r13-flat-timing`` on H6 with H4's partition, all four instances as
+netlists with their parasitics) read:
+
+=======  ======  ==========  ===========================================================
+Mode     Corner  Worst       Path
+=======  ======  ==========  ===========================================================
+func     SS      +21.1 ps    setup; at an edge register +28.4 ps,
+                             ``u_meta.u_fill_data.q[180]`` to ``u_part0/u_l0.fill_data_q[180]``
+func     FF      +10.7 ps    hold; at an edge register +22.5 ps, ``scan_in[37]`` into
+                             ``u_part3``
+shift    SS      +793.8 ps   setup (hold +33.5 ps)
+shift    FF      +849.1 ps   setup (hold +10.7 ps)
+=======  ======  ==========  ===========================================================
+
+No partition edge register had slack on one side and none on the other, so the rule of
+row G3 gave no case for skew. The port-register spread is 11.6 ps in the partition
+(W37) and 18.3 ps at the top (W38), against 45.45 ps (5% of 909 ps).
 
 No path missed after the first levers, so the RTL was not retimed and the grade adds
 no patch of its own. The bench measures 13 cycles on a hit and 6 added cycles on a

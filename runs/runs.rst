@@ -64,7 +64,7 @@ Records
 * `Top floorplan and band <top_floorplan.rst>`_ (runs T1 to T9)
 * `First bench pass <bench_first_pass.rst>`_ (runs B1, B2)
 * `Mutants <mutants.rst>`_ (runs M1 to M3)
-* `CI on a clean clone <ci_clean_clone.rst>`_ (runs C1 to C5)
+* `CI on a clean clone <ci_clean_clone.rst>`_ (runs C1 to C6)
 * `Partition to GDS <part_route.rst>`_ (runs P4, P5)
 * `Partition sign-off runs <part_signoff.rst>`_ (runs W1, W2)
 * `Top to GDS and its sign-off runs <top_route.rst>`_ (runs T10 to T12, W3, W4)

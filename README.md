@@ -6,7 +6,7 @@ compressed: each request is a 2x2 quad, and each pixel's four taps are evaluated
 from the tile's depth planes (or read raw), compared against the pixel's reference
 with one of eight functions and weighted bilinearly into a 16-bit result. The block
 is one top, `shs_top`, with four identical hardened partitions, `shs_part`, on ASAP7
-at 1.0 GHz. The top holds the quad dispatcher, a two-bank two-way metadata cache in
+at 1.0 GHz, and from release 1.3 also as a 1.1 GHz grade. The top holds the quad dispatcher, a two-bank two-way metadata cache in
 eight SRAMs, the L2 miss port, the L1 raw-depth port, the result collector and the
 AHB-Lite registers. Each partition holds a metadata L0, plane evaluation, raw
 staging in two SRAMs, 16 compare lanes and the PCF weighting.
@@ -19,6 +19,91 @@ is in `doc/images/shs_part_r11_routed.png`, and the routed top of release 1.0 af
 its ECO in `doc/images/shs_top_eco_routed.png`.
 
 ## Status
+
+### Release 1.3: the 1.1 GHz grade
+
+Release 1.3 is a faster grade of both levels: `sclk` at 1.1 GHz (909 ps) in `func` at
+SS, with revision 2's function, and `hclk`, `shift`, uncertainty and OCV as before
+(plan, section Release 1.3). It drops in for the 1.0 GHz part: both levels keep the 1.2
+base's outline, pin order, pin layers and channels, which the sign-off command's frozen
+check holds to the 1.2 base. It is a new layout of both levels (`make r13-layout`,
+builds `build/shs_part_1100` and `build/shs_top_1100`; configurations
+`shs_part_1100` and `shs_top_1100`, with the grade's locked limits). The frozen RTL in
+`rtl/` is back at its freeze text, and revision 2 is the patch
+`eco/r2/revision2.patch`, which make applies to a copy (`build/rtl_r2`, and
+`build/rtl_1100` for the grade); all four synthesized netlists of both revisions kept
+their bytes (`make netlist-check`). The record is `runs/release13.rst`.
+
+![Routed top of the 1.1 GHz grade](doc/images/shs_top_1100.png)
+
+Status at the time of writing (layouts of commit 872ebeb, runs named):
+
+* **Partition: signed off.** `shs_part_1100` is SIGNOFF PASS in W37 with `--record`
+  (29 checks), among them `frozen` against the 1.2 base (ports, pins, pin order,
+  outline), `equiv`, `rtl`, the bench and gate simulation with revision 2's cases,
+  `drc`, `lvs`, `ir` within the grade's 0.75% and `power`.
+* **Top: open on the locked bench.** `shs_top_1100` passes 27 checks in W38 with
+  `--record`, setup and hold at every corner and mode, `frozen`, `drc`, `lvs`,
+  `equiv`, `rtl`, gate simulation, mutants and clocks among them. It fails three items,
+  all for one cause: the locked testbench drives `hclk` at 2.006 times the `sclk`
+  period, 1.824 ns at 909 ps, where the specification and the locked limits keep it at
+  2.0 ns. The bench check's `clock/hclk` item fails, the power check refuses the
+  workload's `hclk`, and the IR check, which needs that power, cannot run. The three
+  items stand in `signoff/pending`, so the top's verdict is SIGNOFF OPEN at best and
+  it is not signed off, and the top's IR drop and the grade's IR split are not judged.
+* **Own checks** pass on the grade: flat timing of the top with its four partitions in
+  both modes, the equivalence proof of the routed partition against the grade's RTL,
+  scan shift at both levels, the cell reports and classes, the floorplan checks and
+  routed utilization, the pin order and the hand-off views (`make handoff-r13`). The
+  IR split (`make r13-ir-split`) cannot run without the top's IR figure, and fails.
+* **ECO reserve:** the grade keeps release 1.2's spare pool and 140 ps of setup at the
+  compare register and the inexact flags, sized by the trials J1 to J3
+  (`make r13-trial`): with it, revision 2 made by release 1.2's metal-only ECO on the
+  grade's layout of revision 1 meets setup at SS with +36.5 ps.
+* **No RTL change and no useful skew** were needed: the latencies stay at 13 and 6
+  cycles, and the flat reports show no partition edge register short on one side.
+
+| Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W37, W38) |
+|---|---|---|---|
+| Clock period of `sclk` | -- | 1,000 ps | 909 ps |
+| Standard cells, partition / top | -- | 33,545 / 40,651 | 34,227 / 36,855 (H4, H6) |
+| Hold cells, partition / top | -- | 1,219 / 4,745 | 1,492 / 4,429 |
+| SLVT share, partition / top | at most 35% | 4.2% / 6.2% | 4.2% / 16.2% |
+| Banned cells of the update | none | 0 | 0 |
+| Cell area, partition / top | -- | 5,379.8 / 5,854.5 um2 | 5,440.3 / 5,610.3 um2 |
+| Power at TT on the workload, partition / top with partitions | -- | 14.59 / 108.4 mW | 15.33 mW / not judged (115.5 mW read with `hclk` at 1.824 ns) |
+| Leakage at TT of the standard cells, partition / top's own | -- | 0.285 / 1.088 mW | 0.284 / 1.131 mW |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +53.6 / +38.0 ps | +43.0 / +17.7 ps |
+| Hold at SS and FF, partition / top | no negative slack | +8.1 / +11.2 ps | +16.3 / +11.0 ps |
+| Flat timing, `func` (setup SS / hold FF) | no negative slack | +40.4 / +7.8 ps | +21.1 / +10.7 ps (`make r13-flat-timing`) |
+| Port-register spread, partition / top | 5% of the period | 11.1 / 16.0 ps (at most 50) | 11.6 / 18.3 ps (at most 45.45) |
+| Static IR drop on VDD / VSS, partition | 1% (1.2), 0.75% (1.3) | 0.21 / 0.29% | 0.47 / 0.48% |
+| Static IR drop, top / sum | 2% / 3% (1.2), 2.25% / 3% (1.3) | 1.90 / 2.11% (VDD) | not judged (locked bench) |
+| Partition utilization, routed | 54% within two points | 55.3% | 55.7% |
+| Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same (frozen check against the 1.2 base) |
+| Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | 927 or 928; 614 or 615, shifted on the grade's netlists |
+| Hit / miss latency, throughput | 14 / 8 cycles, 980 quads | 13 / 6, 1,000 | 13 / 6, 1,000 |
+| Equivalence of the routed partition (own proof) | -- | with revision 1 | with the grade's RTL: EQUIVALENT |
+
+The power of each level adds the SRAMs' fixed estimates (3 mW a 64x256, 1 mW a 64x28)
+to the cells' (`make r13-power`); the top's power counts each partition with its own
+run. All figures of the 1.3 column come from W37 and W38 and the own checks on the
+layouts H4 and H6 of commit 872ebeb, except where a run is named.
+
+What is open in 1.3:
+
+* The top's sign-off is open on the three items of the locked bench above, so the
+  top's power and IR drop and the grade's IR split are not judged, and the top's
+  `--release` run cannot pass. The item is listed, not worked round.
+* `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` were not run again
+  in full. Their layouts were rebuilt byte for byte on the working tree after the
+  grade's flow changes, the four netlists keep their checksums, and the sign-off
+  command's lock, design, bench and rtl checks of both ECO configurations of 1.2 pass
+  on the patched copy.
+* The top's ECO of revision 2 was not tried on the grade (the trials are of the
+  partition); the top keeps no reserve.
+* The band overflow of row R2, the top's sampled DRC windows, the typical-only SRAM
+  views and the three surviving top mutants stay as in 1.2.
 
 ### Release 1.2
 
@@ -54,8 +139,8 @@ scan shift on all four netlists, the cell reports and classes, the pin order and
 routed utilization. W27 and W29, the first runs of the base and ECO partitions, failed
 on slew alone, and the record gives the fixes.
 
-`make signoff SIGNOFF_RUN_FLAGS=--release` ran in a fresh clone of commit 4345e1e
-(run W35, 117 minutes) and passed all 36 steps (`signoff: 36 steps, 0 failed`). It
+`make signoff SIGNOFF_RUN_FLAGS=--release`, then release 1.2's target (now
+`make signoff-1.2`), ran in a fresh clone of commit 4345e1e (run W35, 117 minutes) and passed all 36 steps (`signoff: 36 steps, 0 failed`). It
 rebuilt every layout of 1.2 byte for byte, and all four release runs ended SIGNOFF
 PASS (`lock` not applicable in the clone, which has no lock beside it; `signoff lock`
 passes in the working tree). An earlier clean-clone run of 9fde14b, W34, failed one
@@ -246,23 +331,27 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, in chains side by side: the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels; synthesis of both levels; the
-kit update and then the partition's flow of release 1.2's base through detailed
-placement on the updated kit, with its spare cells, their check and the floorplan
-check; an equivalence proof of that placed, scan-stitched netlist against revision
-1's RTL; the sign-off command's early constraint checks at both levels, the
-partition's with release 1.2's configuration on its placed DEF; the reference model's
+kit update and then the partition's flow of release 1.3, the 1.1 GHz grade, through
+detailed placement on the updated kit, with its spare cells, their check and the
+floorplan check; an equivalence proof of that placed, scan-stitched netlist against
+the grade's RTL (revision 2 from the patched copy); the sign-off command's early
+constraint checks at both levels, the partition's with the grade's configuration on
+its placed DEF; the reference model's
 unit tests, which include those of the ECO checks, the kit update, the cell classes
 and the slack correlation; the kit's capacitance and Liberty check; and the
 project's own checks (cell report, cell classes, slack correlation, IR split,
 four-state reset check, scan shift simulation, kit check, spare check), each also run
 on a bad input that must fail. Coverage of 90% of lines and branches is part of the
-coverage step. CI took 22 minutes on four cores in a clean clone (run C5), over its
-aim of 20, and the project's CI passed on commit 50dbc80 in 547 s. The flows after placement and those of releases 1.0 and 1.1 are not in CI;
-`make signoff`, `make signoff-1.1` and `make signoff-1.0` run them.
+coverage step. CI passed in a clean clone of commit b94b771 in 635 s, with the
+machine shared with a whole sign-off run (run C6); the project's CI passed on commit
+50dbc80 in 547 s. The flows after placement and those of releases 1.0 to 1.2 are not
+in CI; `make signoff`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
+run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
+    make signoff          # release 1.3, the 1.1 GHz grade: both levels, the reserve trial, two whole runs
+    make signoff-1.2      # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
     make signoff-1.1      # release 1.1 (commit b5801f9), about 76 minutes
     make signoff-1.0      # release 1.0 (commit 2c30fd2), about two hours
 
@@ -271,6 +360,12 @@ its configurations and every own check, each step with its own log under
 `build/steps`, and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the
 whole runs release runs.
 
+Release 1.3: `make rtl-r2` (revision 2's patched copy), `make r13-synth` (both levels
+at 909 ps), `make r13-layout` (the grade's layouts), `make r13-trial` (the trial of the
+ECO reserve), `make netlist-check` (the synthesized netlists of both revisions against
+`runs/netlists.sha256`), `make r13-flat-timing`, `make r13-equivalence`,
+`make r13-power`, `make handoff-r13`, `make r13-pictures` and the checks of 1.2 under
+the prefix `r13-`.
 Release 1.2: `make r12-layout` (the bases with spares, in `build/shs_part_r12` and
 `build/shs_top_r12`), `make r2-synth` and `make r2-cost` (revision 2 synthesized, and
 the cells it adds), `make eco12-layout` (the metal-only ECO of both levels, GDS and
