@@ -29,7 +29,7 @@
       "+test=raw",
       "+test=meet",
       "+test=stall",
-      "+test=regs",
+      "+test=regs +period_ns=0.997",
       "+test=reset_sclk",
       "+test=reset_hclk",
       "+test=reset_both",
