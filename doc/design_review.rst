@@ -627,8 +627,9 @@ Release 1.3 is the 1.1 GHz grade of both levels, from revision 2 (plan, section
 Release 1.3: the 1.1 GHz grade). Its plan was reviewed as the first one was: one
 reviewer who had no part in it read the requirements and the whole plan and recomputed
 its budgets at 909 ps, and rows G1 to G4 are that review's faults. The layouts and
-trials of the grade then changed the plan five more times, in rows G5 to G9. The runs
-are in the release's record (H1 to H6, J1 to J3, W36 on).
+trials of the grade then changed the plan five more times, in rows G5 to G9, and the
+top's whole run found the fault of row G10, which stays open. The runs are in the
+release's record (H1 to H6, J1 to J3, W36 on).
 
 .. list-table::
    :header-rows: 1
@@ -739,3 +740,16 @@ are in the release's record (H1 to H6, J1 to J3, W36 on).
      - The grade's routed top is repaired to 25 ps of setup, not 10.
      - the top's final timing, flat timing and sign-off ``slack``
      - passes: every ``sclk`` path +12.8 ps or more in H5; +15.2 ps in H6.
+   * - G10
+     - The locked bench drives ``hclk`` at 2.006 times the ``sclk`` period, 1.824 ns at
+       909 ps, against the 2.0 ns that the specification and the locked limits keep.
+       No run applied ``hclk`` at 2.0 ns, and the power workload runs ``hclk`` faster
+       than its SDC (W38).
+     - high
+     - The grade's ``regs`` run takes ``+period_ns=0.997``, which applies ``hclk`` at
+       2.0 ns. The workload must run ``sclk`` at 909 ps, which the locked bench cannot
+       do with ``hclk`` at 2.0 ns or slower, so power and IR drop at the top are
+       listed as pending; the bench is locked and is not changed.
+     - sign-off ``bench``, ``power`` and ``ir`` of ``shs_top_1100``
+     - open: ``bench`` passes in W40; ``power`` and ``ir`` are open, so the top is not
+       signed off and the IR split of the grade is not judged.

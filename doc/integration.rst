@@ -408,7 +408,11 @@ chip, these differ from the 1.0 GHz part of release 1.2:
 * **Latency and throughput.** Unchanged in cycles: 13 on a hit, 6 more on a miss, and
   1,000 quads per 1,000 cycles on the workload, on the grade's RTL and netlists.
 * **Power.** Power at TT on the workload rises with the clock for the logic; the
-  partition reads 15.33 mW (14.59 mW in the 1.2 base, run W37).
+  partition reads 15.33 mW (14.59 mW in the 1.2 base, run W37). The top's power and
+  IR drop at 909 ps are not signed off: the locked testbench drives ``hclk`` at 1.824
+  ns when ``sclk`` runs at 909 ps, so the power check refuses its workload. That run
+  read 115.5 mW at TT for the block (W40); the 1.2 base read 108.4 mW and 1.90% of
+  IR drop at the top at 1.0 GHz.
 
 The grade keeps release 1.2's pool of spare cells and a setup reserve of 140 ps at the
 compare register and the inexact flags for a later metal-only change of revision 2's

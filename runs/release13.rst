@@ -231,4 +231,41 @@ W36    ``shs_part_1100``     H2                                    SIGNOFF PASS,
                                                                    setup, +2.0 ps hold
 W37    ``shs_part_1100``     H4                                    SIGNOFF PASS, +43.0 ps
                                                                    setup, +16.3 ps hold
+W38    ``shs_top_1100``      H6 over H4                            SIGNOFF FAIL: 27 checks
+                                                                   pass (setup +17.7 ps,
+                                                                   hold +11.0 ps); bench,
+                                                                   power and ir fail on the
+                                                                   bench's ``hclk``
+W40    ``shs_top_1100``      H6 over H4, the ``regs`` run at       SIGNOFF OPEN: 28 checks
+                             ``hclk`` 2.0 ns                       pass; power and ir open
+                                                                   on the bench's ``hclk``
 =====  ====================  ====================================  =========================
+
+The locked bench and the grade's ``hclk``
+-----------------------------------------
+
+The locked testbench drives ``hclk`` at 2.006 times the ``sclk`` period that the
+sign-off command gives it (``+period_ns``, the first clock's period, added after the
+run's own plusargs). At 1.0 GHz that is 2.006 ns for the specification's 2.0 ns; at the
+grade's 909 ps it is 1.824 ns, 9% faster than ``hclk`` is specified and signed off. W38
+failed three items on it:
+
+* ``bench``, ``clock/hclk``: no run applied ``hclk`` at 2.0 ns. The bench reads the
+  first ``+period_ns`` it is given, so the ``regs`` run of the grade's top now takes
+  ``+period_ns=0.997``, which applies ``hclk`` at 2.0 ns (and ``sclk`` at 0.997 ns in
+  that run alone; the other eleven keep 909 ps). The item passes with it (the design
+  and bench checks of commit 4ed6163), and its pending row is removed.
+* ``power``, ``period/hclk``: the workload must run ``sclk`` at the SDC's 909 ps, and
+  may run other clocks slower but never faster. With ``hclk`` tied to 2.006 times
+  ``sclk``, no run of the locked bench can give both, so the top's power is not
+  judged. The run read 115.5 mW at TT with ``hclk`` at 1.824 ns, each partition
+  counted with its own run's 15.33 mW.
+* ``ir``, ``run``: the static IR drop needs that power, so the check cannot run, and
+  the top's IR drop and the grade's IR split (``make r13-ir-split``) are not judged.
+
+The last two stand in ``signoff/pending`` with this reason. W40, the whole run with
+the ``regs`` run at ``hclk`` 2.0 ns, passed 28 checks and ended SIGNOFF OPEN with
+``power`` and ``ir`` open, so the top is not signed off; its ``--release`` run cannot
+pass. No own check
+stands in for them: the cause is the locked bench, not the sign-off command, and the
+figures are listed, not worked round.

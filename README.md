@@ -42,15 +42,17 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
   (29 checks), among them `frozen` against the 1.2 base (ports, pins, pin order,
   outline), `equiv`, `rtl`, the bench and gate simulation with revision 2's cases,
   `drc`, `lvs`, `ir` within the grade's 0.75% and `power`.
-* **Top: open on the locked bench.** `shs_top_1100` passes 27 checks in W38 with
-  `--record`, setup and hold at every corner and mode, `frozen`, `drc`, `lvs`,
-  `equiv`, `rtl`, gate simulation, mutants and clocks among them. It fails three items,
-  all for one cause: the locked testbench drives `hclk` at 2.006 times the `sclk`
-  period, 1.824 ns at 909 ps, where the specification and the locked limits keep it at
-  2.0 ns. The bench check's `clock/hclk` item fails, the power check refuses the
-  workload's `hclk`, and the IR check, which needs that power, cannot run. The three
-  items stand in `signoff/pending`, so the top's verdict is SIGNOFF OPEN at best and
-  it is not signed off, and the top's IR drop and the grade's IR split are not judged.
+* **Top: open on the locked bench.** `shs_top_1100` passes 28 checks in W40 with
+  `--record` (SIGNOFF OPEN): setup and hold at every corner and mode, the bench with
+  revision 2's cases, `frozen`, `drc`, `lvs`, `equiv`, `rtl`, gate simulation, mutants
+  and clocks among them. Two items stay open for one cause: the locked testbench
+  drives `hclk` at 2.006 times the `sclk` period, 1.824 ns at 909 ps, where the
+  specification and the locked limits keep it at 2.0 ns. The power check must run the
+  workload with `sclk` at 909 ps and no clock faster than its SDC, so it refuses the
+  run, and the IR check, which needs that power, cannot run. Both stand in
+  `signoff/pending`, so the top is not signed off, its `--release` run cannot pass, and
+  the top's IR drop and the grade's IR split are not judged. (W38 had also failed the
+  bench's `clock/hclk` item; the grade's `regs` run now applies `hclk` at 2.0 ns.)
 * **Own checks** pass on the grade: flat timing of the top with its four partitions in
   both modes, the equivalence proof of the routed partition against the grade's RTL,
   scan shift at both levels, the cell reports and classes, the floorplan checks and
@@ -63,7 +65,7 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
 * **No RTL change and no useful skew** were needed: the latencies stay at 13 and 6
   cycles, and the flat reports show no partition edge register short on one side.
 
-| Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W37, W38) |
+| Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W37, W40) |
 |---|---|---|---|
 | Clock period of `sclk` | -- | 1,000 ps | 909 ps |
 | Standard cells, partition / top | -- | 33,545 / 40,651 | 34,227 / 36,855 (H4, H6) |
@@ -71,9 +73,9 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
 | SLVT share, partition / top | at most 35% | 4.2% / 6.2% | 4.2% / 16.2% |
 | Banned cells of the update | none | 0 | 0 |
 | Cell area, partition / top | -- | 5,379.8 / 5,854.5 um2 | 5,440.3 / 5,610.3 um2 |
-| Power at TT on the workload, partition / top with partitions | -- | 14.59 / 108.4 mW | 15.33 mW / not judged (115.5 mW read with `hclk` at 1.824 ns) |
+| Power at TT on the workload, partition / top with partitions | -- | 14.59 / 108.4 mW | 15.33 mW / not judged (W40 read 115.5 mW with `hclk` at 1.824 ns) |
 | Leakage at TT of the standard cells, partition / top's own | -- | 0.285 / 1.088 mW | 0.284 / 1.131 mW |
-| Setup at SS with 5% OCV, partition / top | no negative slack | +53.6 / +38.0 ps | +43.0 / +17.7 ps |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +53.6 / +38.0 ps | +43.0 / +17.7 ps (W37, W40) |
 | Hold at SS and FF, partition / top | no negative slack | +8.1 / +11.2 ps | +16.3 / +11.0 ps |
 | Flat timing, `func` (setup SS / hold FF) | no negative slack | +40.4 / +7.8 ps | +21.1 / +10.7 ps (`make r13-flat-timing`) |
 | Port-register spread, partition / top | 5% of the period | 11.1 / 16.0 ps (at most 50) | 11.6 / 18.3 ps (at most 45.45) |
@@ -87,14 +89,14 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
 
 The power of each level adds the SRAMs' fixed estimates (3 mW a 64x256, 1 mW a 64x28)
 to the cells' (`make r13-power`); the top's power counts each partition with its own
-run. All figures of the 1.3 column come from W37 and W38 and the own checks on the
+run. All figures of the 1.3 column come from W37 and W40 and the own checks on the
 layouts H4 and H6 of commit 872ebeb, except where a run is named.
 
 What is open in 1.3:
 
-* The top's sign-off is open on the three items of the locked bench above, so the
-  top's power and IR drop and the grade's IR split are not judged, and the top's
-  `--release` run cannot pass. The item is listed, not worked round.
+* The top's sign-off is open on the two items of the locked bench above (`power`
+  and `ir`), so the top's power and IR drop and the grade's IR split are not judged,
+  and the top's `--release` run cannot pass. The items are listed, not worked round.
 * `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` were not run again
   in full. Their layouts were rebuilt byte for byte on the working tree after the
   grade's flow changes, the four netlists keep their checksums, and the sign-off
