@@ -229,8 +229,9 @@ SIGNOFF_R12_STEPS := $(SIGNOFF_R12_BUILDS) $(SIGNOFF_R12_PART_RUNS) $(SIGNOFF_R1
 
 # make signoff: release 1.3, the 1.1 GHz grade of both levels, in the same lanes, with
 # the synthesized netlists of both revisions held to their checksums and the trial of
-# the grade's ECO reserve
-SIGNOFF_R13_BUILDS := kit-update netlist-check netlist-check-bad r13-layout
+# the grade's ECO reserve. The 1.2 base is built first, since the grade's frozen check
+# holds its ports, pins, pin order and outline to the base's DEFs.
+SIGNOFF_R13_BUILDS := kit-update netlist-check netlist-check-bad r12-layout r13-layout
 SIGNOFF_R13_PART_RUNS := signoff-shs_part_1100
 SIGNOFF_R13_TOP_RUNS := signoff-shs_top_1100
 SIGNOFF_R13_CHECKS := r13-part-check r13-part-check-routed r13-part-check-routed-bad r13-spare-check-bad \
