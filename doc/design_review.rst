@@ -628,7 +628,8 @@ Release 1.3: the 1.1 GHz grade). Its plan was reviewed as the first one was: one
 reviewer who had no part in it read the requirements and the whole plan and recomputed
 its budgets at 909 ps, and rows G1 to G4 are that review's faults. The layouts and
 trials of the grade then changed the plan five more times, in rows G5 to G9, and the
-top's whole run found the fault of row G10, which stays open. The runs are in the
+top's whole run found the fault of row G10, which stays open, and the first
+clean-clone run that of row G11. The runs are in the
 release's record (H1 to H6, J1 to J3, W36 on).
 
 .. list-table::
@@ -753,3 +754,11 @@ release's record (H1 to H6, J1 to J3, W36 on).
      - sign-off ``bench``, ``power`` and ``ir`` of ``shs_top_1100``
      - open: ``bench`` passes in W40; ``power`` and ``ir`` are open, so the top is not
        signed off and the IR split of the grade is not judged.
+   * - G11
+     - ``make signoff`` for 1.3 did not build release 1.2's base, whose DEFs the
+       grade's frozen check reads; in a fresh clone (W39) the partition's release run
+       failed ``frozen`` on the missing file.
+     - low
+     - ``make signoff`` builds the 1.2 base before the grade.
+     - the clean-clone run of ``make signoff``
+     - see the release record (W41).

@@ -269,3 +269,21 @@ the ``regs`` run at ``hclk`` 2.0 ns, passed 28 checks and ended SIGNOFF OPEN wit
 pass. No own check
 stands in for them: the cause is the locked bench, not the sign-off command, and the
 figures are listed, not worked round.
+
+Clean-clone runs of ``make signoff``
+------------------------------------
+
+``make signoff`` is now release 1.3. It builds the kit update, checks the four
+synthesized netlists against their checksums (and the bad input), builds release 1.2's
+base and then the grade's layouts, runs both whole sign-off runs of the grade and every
+own check of 1.2 under the prefix ``r13-``, the hand-off, the reserve trial and last the
+IR split, each step in its own log.
+
+* W39, a fresh clone of commit 4ed6163 with an empty HOME and
+  ``SIGNOFF_RUN_FLAGS=--release``, rebuilt the grade's layouts byte for byte (the final
+  DEF, GDS, netlist and parasitics of both levels and the partition's views). Every own
+  check passed, flat timing and the trial among them. The partition's release run
+  failed ``frozen`` alone (28 checks passed): the clone had no 1.2 base DEF to hold the
+  grade to, since ``make signoff`` did not build the base. The run was stopped there,
+  before the top's run ended. Commit 8c9843d builds the base first (design review row
+  G11).
