@@ -761,4 +761,5 @@ release's record (H1 to H6, J1 to J3, W36 on).
      - low
      - ``make signoff`` builds the 1.2 base before the grade.
      - the clean-clone run of ``make signoff``
-     - see the release record (W41).
+     - passes: in W41 the partition's release run passed ``frozen`` against the base
+       that the run built.

@@ -287,3 +287,17 @@ IR split, each step in its own log.
   grade to, since ``make signoff`` did not build the base. The run was stopped there,
   before the top's run ended. Commit 8c9843d builds the base first (design review row
   G11).
+* W41, a fresh clone of commit 8c9843d with an empty HOME and
+  ``SIGNOFF_RUN_FLAGS=--release``, took 5,284 s and ended ``signoff: 24 steps, 2
+  failed``. It rebuilt the 1.2 base and the grade byte for byte (22 files of both
+  levels compared: final DEF, GDS, netlist, parasitics and database, and the
+  partition's LEF and three Liberty views). The partition's release run ended SIGNOFF
+  PASS (29 checks, ``release`` set in its report). The two failed steps are the two
+  items of the locked bench above: the top's release run failed ``power`` and ``ir``
+  alone (28 checks passed; a release run allows no pending item), and
+  ``r13-ir-split`` could not read the top's IR drop and failed. Every other step
+  passed: the netlist checksums and their bad input, the floorplan, spare, scan, cell,
+  pin-order and equivalence checks with their bad inputs, flat timing, the hand-off
+  and the reserve trial (J3's figures again). ``lock`` is not applicable in a clone,
+  which has no lock beside it; ``signoff lock`` passes in the working tree. The log's
+  lines are in ``runs/excerpts/W41_make_signoff.txt``.

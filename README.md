@@ -64,6 +64,13 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
   grade's layout of revision 1 meets setup at SS with +36.5 ps.
 * **No RTL change and no useful skew** were needed: the latencies stay at 13 and 6
   cycles, and the flat reports show no partition edge register short on one side.
+* **Clean clone:** `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of
+  commit 8c9843d (run W41, 88 minutes) rebuilt the 1.2 base and the grade byte for
+  byte and ended `signoff: 24 steps, 2 failed`. The partition's release run is SIGNOFF
+  PASS. The two failures are the locked bench's: the top's release run (`power` and
+  `ir`, which a release run does not allow to stay pending) and the IR split, which has
+  no top figure to read. The first clean-clone run, W39, found that `make signoff` did
+  not build the 1.2 base that the frozen check reads (row G11, fixed in 8c9843d).
 
 | Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W37, W40) |
 |---|---|---|---|
