@@ -695,9 +695,10 @@ release's record (H1 to H6, J1 to J3, W36 on).
        both revisions to their checksums.
      - ``make netlist-check`` and its bad input in ``make signoff``; 1.2's, 1.1's and
        1.0's layouts rebuilt on the working tree
-     - passes: all four netlists kept their bytes; the layouts of 1.0, 1.1 and 1.2's
-       base rebuilt byte for byte. The whole ``make signoff-1.2``, ``signoff-1.1``
-       and ``signoff-1.0`` were not run again (open).
+     - passes: all four netlists kept their bytes; the layouts of 1.0, 1.1 and 1.2
+       rebuilt byte for byte, and ``make signoff-1.2 --release`` passed all 36 steps
+       in a clean clone (W42). The whole ``make signoff-1.1`` and ``signoff-1.0`` were
+       not run again (open).
    * - G5
      - The routed ECO put a pin buffer on each input that met a flop, about 700 to
        900 at once along the north edge, where the west staging SRAM leaves no rows

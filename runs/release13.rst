@@ -301,3 +301,11 @@ IR split, each step in its own log.
   and the reserve trial (J3's figures again). ``lock`` is not applicable in a clone,
   which has no lock beside it; ``signoff lock`` passes in the working tree. The log's
   lines are in ``runs/excerpts/W41_make_signoff.txt``.
+* W42, ``make signoff-1.2 SIGNOFF_RUN_FLAGS=--release`` in a fresh clone of commit
+  2665804 with an empty HOME, ran beside W41 and took 7,899 s: ``signoff: 36 steps, 0
+  failed``. Every layout of release 1.2, base and ECO at both levels (22 files), equals
+  the checksums taken before the grade's changes, revision 2 now comes from the
+  patched copy, and all four configurations of 1.2 ended SIGNOFF PASS as release runs.
+  ``make signoff-1.1`` and ``make signoff-1.0`` were not run in full; their layouts
+  rebuilt byte for byte on the working tree (``make r11-layout``, ``make frozen``).
+  The log's lines are in ``runs/excerpts/W42_make_signoff_1.2.txt``.

@@ -104,11 +104,12 @@ What is open in 1.3:
 * The top's sign-off is open on the two items of the locked bench above (`power`
   and `ir`), so the top's power and IR drop and the grade's IR split are not judged,
   and the top's `--release` run cannot pass. The items are listed, not worked round.
-* `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` were not run again
-  in full. Their layouts were rebuilt byte for byte on the working tree after the
-  grade's flow changes, the four netlists keep their checksums, and the sign-off
-  command's lock, design, bench and rtl checks of both ECO configurations of 1.2 pass
-  on the patched copy.
+* `make signoff-1.1` and `make signoff-1.0` were not run again in full. Their layouts
+  were rebuilt byte for byte on the working tree after the grade's flow changes, and
+  the netlists keep their checksums. `make signoff-1.2 SIGNOFF_RUN_FLAGS=--release`
+  ran in a fresh clone of commit 2665804 (run W42, 132 minutes) and passed all 36
+  steps: every layout of 1.2 rebuilt byte for byte (22 files), with revision 2 from the
+  patched copy, and all four release runs ended SIGNOFF PASS.
 * The top's ECO of revision 2 was not tried on the grade (the trials are of the
   partition); the top keeps no reserve.
 * The band overflow of row R2, the top's sampled DRC windows, the typical-only SRAM
