@@ -18,18 +18,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency +then=range",
-      "+test=modes +then=nan",
-      "+test=raw",
-      "+test=meet",
-      "+test=stall",
-      "+test=regs",
-      "+test=reset_sclk",
-      "+test=reset_hclk",
-      "+test=reset_both",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +hclk_period_ns=2.006",
+      "+test=latency +then=range +hclk_period_ns=2.006",
+      "+test=modes +then=nan +hclk_period_ns=2.006",
+      "+test=raw +hclk_period_ns=2.006",
+      "+test=meet +hclk_period_ns=2.006",
+      "+test=stall +hclk_period_ns=2.006",
+      "+test=regs +hclk_period_ns=2.006",
+      "+test=reset_sclk +hclk_period_ns=2.006",
+      "+test=reset_hclk +hclk_period_ns=2.006",
+      "+test=reset_both +hclk_period_ns=2.006",
+      "+test=random +seed=1 +hclk_period_ns=2.006",
+      "+test=random +seed=2 +hclk_period_ns=2.006"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,18 +23,18 @@
     "defines": ["SHS_REVISION_2"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency +then=range",
-      "+test=modes +then=nan",
-      "+test=raw",
-      "+test=meet",
-      "+test=stall",
-      "+test=regs +period_ns=0.997",
-      "+test=reset_sclk",
-      "+test=reset_hclk",
-      "+test=reset_both",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +hclk_period_ns=2.006",
+      "+test=latency +then=range +hclk_period_ns=2.006",
+      "+test=modes +then=nan +hclk_period_ns=2.006",
+      "+test=raw +hclk_period_ns=2.006",
+      "+test=meet +hclk_period_ns=2.006",
+      "+test=stall +hclk_period_ns=2.006",
+      "+test=regs +hclk_period_ns=2.006",
+      "+test=reset_sclk +hclk_period_ns=2.006",
+      "+test=reset_hclk +hclk_period_ns=2.006",
+      "+test=reset_both +hclk_period_ns=2.006",
+      "+test=random +seed=1 +hclk_period_ns=2.006",
+      "+test=random +seed=2 +hclk_period_ns=2.006"
     ]
   },
   "spec": "doc/spec.rst",

@@ -108,8 +108,10 @@ module shs_tb;
   localparam longint HIT_LATENCY_MAX = 14;
   localparam longint MISS_ADDED_MAX = 8;
 
-  // hclk runs 0.3% slower than twice sclk, so that its phase drifts through every
-  // position of sclk and each crossing is seen with every number of sclk edges.
+  // By default hclk runs 0.3% slower than twice sclk, so that its phase drifts through
+  // every position of sclk and each crossing is seen with every number of sclk edges.
+  // +hclk_period_ns=P sets the hclk period on its own instead (the 1.1 GHz grade runs
+  // sclk at 0.909 ns and hclk at 2.006 ns, whose phase drifts by 188 ps a cycle).
   localparam real HCLK_STRETCH = 1.003;
   localparam longint WATCHDOG_CYCLES = 20000;
 
@@ -335,6 +337,7 @@ module shs_tb;
   string  case_folder;
   int     seed = 1;
   real    period_ns = 1.0;
+  real    hclk_period_ns = 0.0;
   logic [RECORD_BITS-1:0] records [0:RECORD_DEPTH-1];
   logic [127:0] set_file [0:SET_DEPTH];
   logic [127:0] descriptor_sets [0:SET_DEPTH-1];
@@ -438,19 +441,28 @@ module shs_tb;
   task automatic run_clocks();
     real hclk_offset;
     real hclk_half;
+    real sclk_first;
+    real sclk_second;
     hclk_offset = period_ns * (0.3 + 0.13 * (seed % 5));
-    hclk_half = period_ns * HCLK_STRETCH;
+    if (hclk_period_ns > 0.0)
+      hclk_half = hclk_period_ns / 2.0;
+    else
+      hclk_half = period_ns * HCLK_STRETCH;
+    // The two halves of sclk are whole picoseconds that add up to the period, so that
+    // an odd period (0.909 ns) is applied as given and not rounded up at each half.
+    sclk_first = $floor(period_ns * 500.0 + 0.001) / 1000.0;
+    sclk_second = period_ns - sclk_first;
     fork
       forever begin
-        #(period_ns / 2.0) sclk = 1'b1;
-        #(period_ns / 2.0) sclk = 1'b0;
+        #(sclk_first) sclk = 1'b1;
+        #(sclk_second) sclk = 1'b0;
       end
       begin
         #(period_ns * 1.25);
         forever begin
           sclk_sample = 1'b1;
-          #(period_ns / 2.0) sclk_sample = 1'b0;
-          #(period_ns / 2.0);
+          #(sclk_first) sclk_sample = 1'b0;
+          #(sclk_second);
         end
       end
       begin
@@ -1859,6 +1871,10 @@ module shs_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 1.0;
+    if ($value$plusargs("hclk_period_ns=%f", hclk_period_ns) == 0)
+      hclk_period_ns = 0.0;
+    else if (!(hclk_period_ns > 0.0))
+      $fatal(1, "+hclk_period_ns must be a positive period in ns");
     if ($value$plusargs("then=%s", next_name) == 0)
       next_name = "";
     if ($value$plusargs("cases=%s", case_folder) == 0) begin
@@ -1871,6 +1887,8 @@ module shs_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d, sclk period %0.3f ns, cases %s, ID %08x", test_name, seed, period_ns, case_folder,
              ID_VALUE);
+    if (hclk_period_ns > 0.0)
+      $display("hclk period %0.3f ns, set on its own", hclk_period_ns);
 
     for (int surface = 0; surface < 4; surface++)
       for (int register = 0; register < 4; register++)
