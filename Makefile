@@ -241,21 +241,24 @@ SIGNOFF_R13_LAST := r13-ir-split
 SIGNOFF_R13_STEPS := $(SIGNOFF_R13_BUILDS) $(SIGNOFF_R13_PART_RUNS) $(SIGNOFF_R13_TOP_RUNS) $(SIGNOFF_R13_CHECKS) \
 	$(SIGNOFF_R13_LAST)
 
+# The folder of the step logs and statuses; a release run beside another in the same
+# tree takes its own
+SIGNOFF_STEP_DIR ?= $(BUILD)/steps
 signoff_lane = for step in $(1); do \
-	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(BUILD)/steps WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
-signoff_wait = until [ -e $(BUILD)/steps/$(1).status ]; do sleep 20; done
+	  $(MAKE) --no-print-directory ci-step STEP=$$step STEP_DIR=$(SIGNOFF_STEP_DIR) WHOLE_SIGNOFF_CORES=$(WHOLE_SIGNOFF_CORES_LANE); done
+signoff_wait = until [ -e $(SIGNOFF_STEP_DIR)/$(1).status ]; do sleep 20; done
 
 # $(call signoff_verdict,STEPS): the count of steps and of those that failed
 define signoff_verdict
 	@failed=0; for step in $(1); do \
-	  grep -qs '^passed' $(BUILD)/steps/$$step.status || failed=$$((failed + 1)); done; \
-	echo "signoff: $(words $(1)) steps, $$failed failed; logs in $(BUILD)/steps"; \
+	  grep -qs '^passed' $(SIGNOFF_STEP_DIR)/$$step.status || failed=$$((failed + 1)); done; \
+	echo "signoff: $(words $(1)) steps, $$failed failed; logs in $(SIGNOFF_STEP_DIR)"; \
 	test $$failed -eq 0
 endef
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff-1.0:
-	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_PART_RUNS)) ) & \
 	  ( $(call signoff_wait,signoff-shs_part); $(call signoff_lane,signoff-shs_top); \
@@ -266,7 +269,7 @@ signoff-1.0:
 	$(call signoff_verdict,$(SIGNOFF_STEPS))
 
 signoff-1.1:
-	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_R11_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R11_PART_RUNS)) ) & \
 	  ( $(call signoff_wait,signoff-shs_part_r11); $(call signoff_lane,$(SIGNOFF_R11_TOP_RUNS)) ) & \
@@ -275,7 +278,7 @@ signoff-1.1:
 	$(call signoff_verdict,$(SIGNOFF_R11_STEPS))
 
 signoff-1.2:
-	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_R12_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R12_PART_RUNS)) ) & \
 	  ( $(call signoff_wait,signoff-shs_part_r12); $(call signoff_lane,signoff-shs_top_r12); \
@@ -285,7 +288,7 @@ signoff-1.2:
 	$(call signoff_verdict,$(SIGNOFF_R12_STEPS))
 
 signoff:
-	@rm -rf $(BUILD)/steps && mkdir -p $(BUILD)/steps
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_R13_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R13_PART_RUNS)) ) & \
 	  ( $(call signoff_wait,signoff-shs_part_1100); $(call signoff_lane,$(SIGNOFF_R13_TOP_RUNS)) ) & \
