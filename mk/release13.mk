@@ -251,3 +251,24 @@ r13-power:
 	    END { if (bad || NR < 2) { print "r13-power: " run ": unreadable table"; exit 1 } \
 	      printf "%-16s %10.3f %10.3f %10.4f %10.3f\n", run, i * 1e3, s * 1e3, l * 1e3, t * 1e3 }' $$table || exit 1; \
 	done
+
+# What the grade partition's hold margin costs (a record, not a stage): the routed ECO's
+# hold repair run again at release 1.2's 12 ps and at the grade's 18 ps on the routed
+# database and its extracted wires, with the hold endpoints under each margin before the
+# repair. It writes only reports, under R13_HOLD_WHATIF; the layout is not touched.
+R13_HOLD_WHATIF := $(R13_CHECKS)/hold_whatif
+R13_HOLD_WHATIF_MARGINS := 12 18
+R13_HOLD_WHATIF_CPUS ?= 12-14
+
+.PHONY: r13-hold-whatif
+r13-hold-whatif: $(R13_PART_BUILD)/8_eco.odb
+	@test -n "$(PNR)" || { echo "r13-hold-whatif: PNR names no router; tools/tools.mk sets it"; exit 1; }
+	@rm -rf $(R13_HOLD_WHATIF) && mkdir -p $(R13_HOLD_WHATIF)
+	@for margin in $(R13_HOLD_WHATIF_MARGINS); do \
+	  PART_FLOW=flow/part PART_SETTINGS=$(R13_PART_SETTINGS) PART_BUILD=$(R13_PART_BUILD) PART_NETLIST=$(R13_PART_NETLIST) \
+	  PART_SDC=$(R13_PART_LAYOUT_SDC) PLATFORM_DIR=$(R13_KIT) KIT_DONT_USE=$(R13_DONT_USE) \
+	  HOLD_WHATIF_MARGIN=$$margin HOLD_WHATIF_MARGINS='$(subst $(space),$(comma),$(R13_HOLD_WHATIF_MARGINS))' \
+	  HOLD_WHATIF_DIR=$(R13_HOLD_WHATIF)/margin_$$margin \
+	  taskset -c $(R13_HOLD_WHATIF_CPUS) $(PNR) -exit -no_init flow/part/hold_whatif.tcl \
+	    > $(R13_HOLD_WHATIF)/margin_$$margin.log 2>&1 & done; wait
+	@python3 scripts/hold_whatif.py $(R13_HOLD_WHATIF) $(R13_HOLD_WHATIF_MARGINS) | tee $(R13_HOLD_WHATIF)/report.txt
