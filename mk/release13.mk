@@ -271,4 +271,4 @@ r13-hold-whatif: $(R13_PART_BUILD)/8_eco.odb
 	  HOLD_WHATIF_DIR=$(R13_HOLD_WHATIF)/margin_$$margin \
 	  taskset -c $(R13_HOLD_WHATIF_CPUS) $(PNR) -exit -no_init flow/part/hold_whatif.tcl \
 	    > $(R13_HOLD_WHATIF)/margin_$$margin.log 2>&1 & done; wait
-	@python3 scripts/hold_whatif.py $(R13_HOLD_WHATIF) $(R13_HOLD_WHATIF_MARGINS) | tee $(R13_HOLD_WHATIF)/report.txt
+	@python3 scripts/hold_whatif.py $(R13_HOLD_WHATIF) $(R13_HOLD_WHATIF_MARGINS) --power $(BUILD)/signoff/shs_part_1100/power/instances.tsv | tee $(R13_HOLD_WHATIF)/report.txt

@@ -270,6 +270,173 @@ pass. No own check
 stands in for them: the cause is the locked bench, not the sign-off command, and the
 figures are listed, not worked round.
 
+The grade's bench: ``hclk`` on its own (row G10)
+------------------------------------------------
+
+After W40, ``tb/shs_tb.sv`` was opened for this one change (plan, section Release
+1.3: the 1.1 GHz grade, last paragraph). The cases of both revisions, the models, the
+L1 and L2 benches and the pending list were not touched.
+
+* **Setting.** ``+hclk_period_ns=P`` sets the ``hclk`` period on its own. Without it
+  the bench derives ``hclk`` as before (2.006 times the ``sclk`` period), so releases
+  1.0 to 1.2, which never give it, run as they did.
+* **The grade's runs.** All twelve runs of ``shs_part_1100`` and ``shs_top_1100`` take
+  ``+hclk_period_ns=2.006``: ``hclk`` runs 0.3% slower than its 2.0 ns, within the 1%
+  that the specification allows, as it did at 1.0 GHz. The ``regs`` run drops its
+  ``+period_ns=0.997``, so every run of the grade has ``sclk`` at 909 ps.
+* **Phase drift.** 2,006 ps is 2 x 909 ps + 188 ps, and 188 and 909 have no common
+  factor, so over 909 ``hclk`` cycles the rising edge of ``hclk`` falls on every whole
+  picosecond of the ``sclk`` cycle (one step of the bench's 1 ps time precision).
+* **``sclk`` in whole picoseconds.** Before the change each half period was written as
+  ``period_ns / 2``, and at 909 ps the simulator rounded each 454.5 ps half up, so
+  ``sclk`` ran at 910 ps (the bench item ``clock/sclk`` read "the runs applied 0.91 ns"
+  in W37). The first half is now the period's half rounded down to a whole picosecond,
+  and the second half the rest (454 + 455 ps), for ``sclk`` and for its sampling strobe
+  alike. At 1.0 ns both halves stay 500 ps, as before.
+* **Guard.** A setting that is not a positive number stops the run with ``$fatal``.
+  Seen failing once: the grade's top bench with ``+hclk_period_ns=0`` and with
+  ``-2`` exits 1 with "+hclk_period_ns must be a positive period in ns".
+* **Nothing else.** No check, case, expectation, watchdog or bound changed. The bench
+  prints one more line, ``hclk period 2.006 ns, set on its own``, only when the setting
+  is given.
+
+Checks of the change, on commit e5e96c5:
+
+* The sign-off command's ``lock``, ``design`` and ``bench`` checks of both grade
+  configurations pass, with the items ``clock/sclk`` "the runs applied 0.909 ns" and
+  ``clock/hclk`` "period_ns is 2.0; the runs applied 2.006 ns"; the figures stay 1,000
+  quads per 1,000 cycles, 13 and 6 cycles.
+* The same checks of ``shs_top_r12`` pass, and its twelve run logs equal those of its
+  last whole run in the working tree (report of 2026-12-24, on the layout of W30) line
+  for line, but for the source
+  line of ``$finish`` and the simulator's timing lines.
+
+The whole diff of ``tb/shs_tb.sv`` against release 1.2's bench (commit 8f155ae):
+
+.. code-block:: diff
+
+   diff --git a/tb/shs_tb.sv b/tb/shs_tb.sv
+   index df2fd0c..b89b433 100644
+   --- a/tb/shs_tb.sv
+   +++ b/tb/shs_tb.sv
+   @@ -108,8 +108,10 @@ module shs_tb;
+      localparam longint HIT_LATENCY_MAX = 14;
+      localparam longint MISS_ADDED_MAX = 8;
+    
+   -  // hclk runs 0.3% slower than twice sclk, so that its phase drifts through every
+   -  // position of sclk and each crossing is seen with every number of sclk edges.
+   +  // By default hclk runs 0.3% slower than twice sclk, so that its phase drifts through
+   +  // every position of sclk and each crossing is seen with every number of sclk edges.
+   +  // +hclk_period_ns=P sets the hclk period on its own instead (the 1.1 GHz grade runs
+   +  // sclk at 0.909 ns and hclk at 2.006 ns, whose phase drifts by 188 ps a cycle).
+      localparam real HCLK_STRETCH = 1.003;
+      localparam longint WATCHDOG_CYCLES = 20000;
+    
+   @@ -335,6 +337,7 @@ module shs_tb;
+      string  case_folder;
+      int     seed = 1;
+      real    period_ns = 1.0;
+   +  real    hclk_period_ns = 0.0;
+      logic [RECORD_BITS-1:0] records [0:RECORD_DEPTH-1];
+      logic [127:0] set_file [0:SET_DEPTH];
+      logic [127:0] descriptor_sets [0:SET_DEPTH-1];
+   @@ -438,19 +441,28 @@ module shs_tb;
+      task automatic run_clocks();
+        real hclk_offset;
+        real hclk_half;
+   +    real sclk_first;
+   +    real sclk_second;
+        hclk_offset = period_ns * (0.3 + 0.13 * (seed % 5));
+   -    hclk_half = period_ns * HCLK_STRETCH;
+   +    if (hclk_period_ns > 0.0)
+   +      hclk_half = hclk_period_ns / 2.0;
+   +    else
+   +      hclk_half = period_ns * HCLK_STRETCH;
+   +    // The two halves of sclk are whole picoseconds that add up to the period, so that
+   +    // an odd period (0.909 ns) is applied as given and not rounded up at each half.
+   +    sclk_first = $floor(period_ns * 500.0 + 0.001) / 1000.0;
+   +    sclk_second = period_ns - sclk_first;
+        fork
+          forever begin
+   -        #(period_ns / 2.0) sclk = 1'b1;
+   -        #(period_ns / 2.0) sclk = 1'b0;
+   +        #(sclk_first) sclk = 1'b1;
+   +        #(sclk_second) sclk = 1'b0;
+          end
+          begin
+            #(period_ns * 1.25);
+            forever begin
+              sclk_sample = 1'b1;
+   -          #(period_ns / 2.0) sclk_sample = 1'b0;
+   -          #(period_ns / 2.0);
+   +          #(sclk_first) sclk_sample = 1'b0;
+   +          #(sclk_second);
+            end
+          end
+          begin
+   @@ -1859,6 +1871,10 @@ module shs_tb;
+          seed = 1;
+        if ($value$plusargs("period_ns=%f", period_ns) == 0)
+          period_ns = 1.0;
+   +    if ($value$plusargs("hclk_period_ns=%f", hclk_period_ns) == 0)
+   +      hclk_period_ns = 0.0;
+   +    else if (!(hclk_period_ns > 0.0))
+   +      $fatal(1, "+hclk_period_ns must be a positive period in ns");
+        if ($value$plusargs("then=%s", next_name) == 0)
+          next_name = "";
+        if ($value$plusargs("cases=%s", case_folder) == 0) begin
+   @@ -1871,6 +1887,8 @@ module shs_tb;
+        void'($urandom(seed));
+        $display("run %s, seed %0d, sclk period %0.3f ns, cases %s, ID %08x", test_name, seed, period_ns, case_folder,
+                 ID_VALUE);
+   +    if (hclk_period_ns > 0.0)
+   +      $display("hclk period %0.3f ns, set on its own", hclk_period_ns);
+    
+        for (int surface = 0; surface < 4; surface++)
+          for (int register = 0; register < 4; register++)
+
+Hold margin of the grade's partition (row G7)
+---------------------------------------------
+
+The grade's partition repairs hold to 18 ps (``eco_hold_margin``), where release 1.2
+repaired it to 12 ps, and ends with 1,492 hold cells against the 1.2 base's 1,219.
+
+* **Which paths.** The staging SRAMs' write data at FF, in ``func``: the flops
+  ``u_raw.rr_data_q`` drive the ``wd_in`` pins of ``u_raw.u_stage_even.u_ram`` and
+  ``u_raw.u_stage_odd.u_ram`` over long wires, and the SRAM asks for its hold time at
+  each pin. With 12 ps such a path read +2.0 ps at FF in sign-off (W36), while hold
+  inside a block reads 4 to 6 ps worse in flat timing than alone. With 18 ps the worst
+  hold in sign-off is +16.3 ps at FF on the same kind of path
+  (``u_raw.rr_data_q[427]`` to ``u_raw.u_stage_odd.u_ram/wd_in[171]``, W43); at SS the
+  worst is +18.9 ps, on the input ``rr_data[386]`` into ``u_raw.rr_data_q[386]``.
+* **Which step.** The margin is used only by the routed ECO (``flow/part/eco.tcl``),
+  after detailed routing, on the wires it extracts, at SS and FF together. The tree and
+  global-route stages repair only misses of more than 10 ps (``hold_margin -10``).
+* **What it costs.** ``make r13-hold-whatif`` (run H7, a record that writes only
+  reports) repeats the routed ECO's repair on the routed database of the grade's
+  partition and its extracted wires, once at 12 ps and once at 18 ps. At 18 ps it puts
+  in 1,318 hold cells, the count of the layout's own ECO log, so it repeats that step.
+  At 12 ps it puts in 955. Before the repair:
+
+  =========  ======  =========  ===============================================
+  Margin     Corner  Endpoints  Kinds
+  =========  ======  =========  ===============================================
+  12 ps      FF      150        99 SRAM pins, 42 flop D, 9 scan-in
+  12 ps      SS      16         16 flop D
+  18 ps      FF      505        208 flop D, 161 SRAM pins, 136 scan-in
+  18 ps      SS      96         96 flop D
+  =========  ======  =========  ===============================================
+
+  So the 6 ps above release 1.2's margin cost 363 hold cells, about 22 um2 at their
+  mean area (0.14 points of the partition's utilization of 55.7%). In W43 the layout's
+  1,492 hold cells take 5.1 uW at TT on the workload, 3.4 nW each, so the 363 cells
+  take about 1.2 uW, under 0.01% of the partition's 15.33 mW. The difference of 273
+  cells to the 1.2 base is smaller than 363, since the grade's layout differs in other
+  ways too (pin buffers at placement, the slew pass that keeps hold cells).
+* **Not done.** The partition was not laid out again for this: the figures come from
+  the what-if on the existing layout. A lower margin would need a new layout and a new
+  sign-off run to show that flat timing still meets hold inside the partitions.
+
 Clean-clone runs of ``make signoff``
 ------------------------------------
 

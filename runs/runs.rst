@@ -38,6 +38,7 @@ H3     top      9a5017d   GDS, 1.3        -6.3        -6.3      +11.8 FF   --   
 H4     part     2b955e8   GDS, 1.3        +33.8       0         +18.0 FF   --                  0      55.7% util., reserve 140 ps
 H5     top      2b955e8   GDS, 1.3        -19.9       -19.9     +10.7 FF   --                  0      routed repair to 25 ps
 H6     top      872ebeb   GDS, 1.3        +15.2       0         +11.1 FF   --                  0      box 489.078 x 346.14 um
+H7     part     2d0ac03   what-if, 1.3    --          --        -4.4 FF    --                  --     hold at 12 ps: 955 cells
 J2     part     2b955e8   trial ECO       -11.0       -11.0     +12.9 FF   --                  --     reserve 70 ps, revision 1
 J3     part     2b955e8   trial ECO       +36.5       0         +14.2 FF   --                  --     reserve 140 ps, revision 1
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
@@ -54,7 +55,8 @@ The H rows are layouts of release 1.3, the 1.1 GHz grade, at 909 ps, and the J r
 the trials of its ECO reserve (revision 2 made metal-only on the grade's layout of
 revision 1); their figures are the layout's own final timing at SS with the grade's
 layout constraints (the J rows with its sign-off constraints), as the release record
-of 1.3 gives them.
+of 1.3 gives them. H7 is no layout: it repeats the routed ECO's hold repair of H4 at 12
+and 18 ps and writes only reports (``make r13-hold-whatif``; 1,318 cells at 18 ps).
 
 Records
 -------

@@ -24,7 +24,7 @@ shs_part_1100,excepted_endpoints,0
 shs_part_1100,exceptions,1
 shs_part_1100,hold_slack_ns,0.016308
 shs_part_1100,period_ns,0.909
-shs_part_1100,power_mw,15.3334
+shs_part_1100,power_mw,15.3307
 shs_part_1100,setup_slack_ns,0.043033
 shs_part_1100,synth_cells,28738
 shs_part_1100,timed_endpoints,31126

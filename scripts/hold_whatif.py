@@ -3,7 +3,7 @@
 
 For each margin: the hold endpoints under it before the routed ECO's repair, by corner
 and by kind of endpoint, and the hold cells that the repair put in at that margin. With
---power, the sign-off power of each hold cell (power/instances.tsv) gives the mean power
+--power, the sign-off power of each hold cell (power/instances.tsv, in W) gives the mean power
 of one hold cell and so the cost of the difference between the margins.
 """
 
@@ -59,11 +59,12 @@ def read_summary(path):
 def hold_cell_power(path):
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
+        if not reader.fieldnames:
+            raise ValueError(f"{path}: no header")
         name_key = next((key for key in reader.fieldnames if key.lower() in ("instance", "name")), None)
-        total_key = next((key for key in reader.fieldnames if key.lower() in ("total_mw", "total", "power_mw")), None)
-        if name_key is None or total_key is None:
-            raise ValueError(f"{path}: no instance or total column in {reader.fieldnames}")
-        powers = [float(row[total_key]) for row in reader if HOLD_CELL.match(row[name_key].split("/")[-1])]
+        if name_key is None or "total_w" not in reader.fieldnames:
+            raise ValueError(f"{path}: no instance or total_w column in {reader.fieldnames}")
+        powers = [float(row["total_w"]) for row in reader if HOLD_CELL.match(row[name_key].split("/")[-1])]
     if not powers:
         raise ValueError(f"{path}: no hold cell")
     return len(powers), sum(powers)
@@ -95,7 +96,7 @@ def main():
     between = sorted(
         (slack, corner, pin) for corner, slack, pin in endpoints if min(args.margins) <= slack < max(args.margins)
     )
-    print(f"\nendpoints from {min(args.margins)} to {max(args.margins)} ps before repair: {len(between)}")
+    print(f"\n(endpoint, corner) pairs from {min(args.margins)} to {max(args.margins)} ps before repair: {len(between)}")
     for kind, count in Counter(endpoint_kind(pin) for _, _, pin in between).most_common():
         print(f"  {kind}: {count}")
     print("\nhold cells put in by the repair")
@@ -110,8 +111,8 @@ def main():
             print(f"FAIL: {error}")
             return 1
         mean = total / count
-        print(f"\nsign-off power of the layout's {count} hold cells: {total * 1000:.1f} uW, {mean * 1e6:.1f} nW each")
-        print(f"  cost of the {extra:+d} cells at that mean: {extra * mean * 1000:+.1f} uW")
+        print(f"\nsign-off power at TT of the layout's {count} hold cells: {total * 1e6:.1f} uW, {mean * 1e9:.1f} nW each")
+        print(f"  cost of the {extra:+d} cells at that mean: {extra * mean * 1e6:+.1f} uW")
     return 0
 
 

@@ -119,10 +119,12 @@ What is open in 1.3:
 
 Release 1.2 adds a pool of spare cells to both levels and then makes revision 2 of the
 specification with it by a metal-only ECO (plan, section Release 1.2). Revision 2
-makes a D32F NaN reference compare unordered and reads ID 0x53485302; it is chosen by
-`SHS_REVISION_2` in the design descriptions `designs/shs_part_r2.json` and
-`designs/shs_top_r2.json`, and revision 1 still synthesizes to the same netlists byte
-for byte. The base layouts (`shs_part_r12`, `shs_top_r12`, `make r12-layout`) are
+makes a D32F NaN reference compare unordered and reads ID 0x53485302. Its RTL now
+comes from the patched copy: make applies `eco/r2/revision2.patch` to a copy of the
+frozen RTL in `build/rtl_r2`, which the design descriptions `designs/shs_part_r2.json`
+and `designs/shs_top_r2.json` read. The macro `SHS_REVISION_2` in those descriptions
+chooses only the bench's expectations (the `ID` value and revision 2's cases). Revision
+1 still synthesizes to the same netlists byte for byte (`make netlist-check`). The base layouts (`shs_part_r12`, `shs_top_r12`, `make r12-layout`) are
 release 1.1's layouts of the revision-1 netlists with 56 and 34 clusters of 22 spare
 cells. The ECO (`shs_part_r12_eco`, `shs_top_r12_eco`, `make eco12-layout`) maps
 revision 2's patch, synthesized onto the spare mix, onto free spares and routes only
