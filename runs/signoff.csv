@@ -117,6 +117,7 @@ shs_top_1100,exceptions,7
 shs_top_1100,hold_slack_ns,0.011039
 shs_top_1100,max_delays_ns,0.909
 shs_top_1100,period_ns,0.909
+shs_top_1100,power_mw,115.458
 shs_top_1100,setup_slack_ns,0.017658
 shs_top_1100,synth_cells,18788
 shs_top_1100,timed_endpoints,41354
