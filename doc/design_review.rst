@@ -748,13 +748,19 @@ release's record (H1 to H6, J1 to J3, W36 on).
        No run applied ``hclk`` at 2.0 ns, and the power workload runs ``hclk`` faster
        than its SDC (W38).
      - high
-     - The grade's ``regs`` run takes ``+period_ns=0.997``, which applies ``hclk`` at
-       2.0 ns. The workload must run ``sclk`` at 909 ps, which the locked bench cannot
-       do with ``hclk`` at 2.0 ns or slower, so power and IR drop at the top are
-       listed as pending; the bench is locked and is not changed.
-     - sign-off ``bench``, ``power`` and ``ir`` of ``shs_top_1100``
-     - open: ``bench`` passes in W40; ``power`` and ``ir`` are open, so the top is not
-       signed off and the IR split of the grade is not judged.
+     - Once the bench was opened for this change alone, it took the ``hclk`` period
+       on its own (``+hclk_period_ns``, commit e5e96c5); without the setting it
+       derives ``hclk`` as before, so releases 1.0 to 1.2 run unchanged. Every run of
+       the grade takes 2.006 ns, and the ``regs`` run's ``+period_ns=0.997`` is gone.
+       Until then the ``regs`` run had applied ``hclk`` at 2.0 ns, and power and IR
+       drop at the top stood as pending.
+     - sign-off ``bench``, ``power`` and ``ir`` of ``shs_top_1100``; ``make
+       r13-ir-split``
+     - closed: in W44 (``--record``) ``power`` judges the workload at ``sclk`` 909 ps
+       and ``hclk`` 2.006 ns (115.5 mW at TT), and ``ir`` reads 2.030% on VDD and
+       1.712% on VSS of 2.25%; its two pending rows then failed nothing and were
+       removed. The IR split passes: 2.502% on VDD and 2.193% on VSS of 3%. The
+       grade's partition ran again whole (W43), since its power moved by 0.02%.
    * - G11
      - ``make signoff`` for 1.3 did not build release 1.2's base, whose DEFs the
        grade's frozen check reads; in a fresh clone (W39) the partition's release run
@@ -764,3 +770,16 @@ release's record (H1 to H6, J1 to J3, W36 on).
      - the clean-clone run of ``make signoff``
      - passes: in W41 the partition's release run passed ``frozen`` against the base
        that the run built.
+   * - G12
+     - The bench wrote each half of ``sclk`` as half the period, and the simulator
+       rounds each 454.5 ps half to 455 ps, so every run of the grade applied ``sclk``
+       at 910 ps, not 909, within the 1% that the checks allow: the grade top's
+       design and bench check on the bench before this fix read "the runs applied
+       0.91 ns" (item ``clock/sclk``).
+     - low
+     - The first half is the half period rounded down to a whole picosecond and the
+       second half is the rest, for ``sclk`` and its sampling strobe (commit e5e96c5).
+       At 1.0 ns both halves stay 500 ps.
+     - sign-off ``bench`` item ``clock/sclk``; ``power`` item ``period/sclk``
+     - passes: "the runs applied 0.909 ns" in W43 and W44, and the workload runs
+       ``sclk`` at 0.909 ns.

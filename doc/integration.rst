@@ -403,16 +403,26 @@ chip, these differ from the 1.0 GHz part of release 1.2:
   (789.2 ps). A top or a chip that times the block with 1.2's partition views does not
   time the grade.
 * **IR split.** The static drop of 3% per rail is shared out as 0.75% in the partition
-  and 2.25% at the top for this grade (1% and 2% before). The partition reads 0.47% on
-  VDD and 0.48% on VSS at 909 ps (run W37).
+  and 2.25% at the top for this grade (1% and 2% before). At 909 ps, on the workload
+  with ``hclk`` at 2.006 ns (runs W43 and W44, ``make r13-ir-split``):
+
+  ======  =========  ======  ======
+  Rail    Partition  Top     Sum
+  ======  =========  ======  ======
+  VDD     0.473%     2.030%  2.502%
+  VSS     0.481%     1.712%  2.193%
+  ======  =========  ======  ======
+
+  The sign-off command feeds the top over its 45 VDD and 46 VSS pin shapes on M9 as
+  ideal sources, so the drop of the chip's grid up to those pins is not in these
+  figures.
 * **Latency and throughput.** Unchanged in cycles: 13 on a hit, 6 more on a miss, and
   1,000 quads per 1,000 cycles on the workload, on the grade's RTL and netlists.
-* **Power.** Power at TT on the workload rises with the clock for the logic; the
-  partition reads 15.33 mW (14.59 mW in the 1.2 base, run W37). The top's power and
-  IR drop at 909 ps are not signed off: the locked testbench drives ``hclk`` at 1.824
-  ns when ``sclk`` runs at 909 ps, so the power check refuses its workload. That run
-  read 115.5 mW at TT for the block (W40); the 1.2 base read 108.4 mW and 1.90% of
-  IR drop at the top at 1.0 GHz.
+* **Power.** Power at TT on the workload, with ``sclk`` at 909 ps and ``hclk`` at
+  2.006 ns, rises with the clock for the logic: the block reads 115.5 mW (run W44;
+  108.4 mW for the 1.2 base at 1.0 GHz), each partition 15.33 mW (W43; 14.59 mW). Of
+  the block's figure, 102.0 mW is the partitions and the SRAMs, whose power rests on
+  fixed estimates (below), and 1.13 mW is the leakage of the top's own cells.
 
 The grade keeps release 1.2's pool of spare cells and a setup reserve of 140 ps at the
 compare register and the inexact flags for a later metal-only change of revision 2's

@@ -239,6 +239,13 @@ W38    ``shs_top_1100``      H6 over H4                            SIGNOFF FAIL:
 W40    ``shs_top_1100``      H6 over H4, the ``regs`` run at       SIGNOFF OPEN: 28 checks
                              ``hclk`` 2.0 ns                       pass; power and ir open
                                                                    on the bench's ``hclk``
+W43    ``shs_part_1100``     H4, the bench's ``hclk`` at 2.006     SIGNOFF PASS, +43.0 ps
+                             ns (commit d5242d4)                   setup, +16.3 ps hold,
+                                                                   15.33 mW
+W44    ``shs_top_1100``      H6 over H4, the bench's ``hclk`` at   SIGNOFF FAIL on the two
+                             2.006 ns (commit f63f20b)             stale pending rows alone:
+                                                                   power (115.5 mW) and IR
+                                                                   (2.030% / 1.712%) pass
 =====  ====================  ====================================  =========================
 
 The locked bench and the grade's ``hclk``
@@ -263,12 +270,12 @@ failed three items on it:
 * ``ir``, ``run``: the static IR drop needs that power, so the check cannot run, and
   the top's IR drop and the grade's IR split (``make r13-ir-split``) are not judged.
 
-The last two stand in ``signoff/pending`` with this reason. W40, the whole run with
-the ``regs`` run at ``hclk`` 2.0 ns, passed 28 checks and ended SIGNOFF OPEN with
-``power`` and ``ir`` open, so the top is not signed off; its ``--release`` run cannot
-pass. No own check
-stands in for them: the cause is the locked bench, not the sign-off command, and the
-figures are listed, not worked round.
+Until the bench change below, the last two stood in ``signoff/pending`` with this
+reason. W40, the whole run with the ``regs`` run at ``hclk`` 2.0 ns, passed 28 checks
+and ended SIGNOFF OPEN with ``power`` and ``ir`` open, so the top was not signed off
+and its ``--release`` run could not pass. No own check stood in for them: the cause
+was the locked bench, not the sign-off command. The next two sections give the change
+of the bench and the runs that then judged power and IR drop.
 
 The grade's bench: ``hclk`` on its own (row G10)
 ------------------------------------------------
@@ -289,8 +296,8 @@ L1 and L2 benches and the pending list were not touched.
   picosecond of the ``sclk`` cycle (one step of the bench's 1 ps time precision).
 * **``sclk`` in whole picoseconds.** Before the change each half period was written as
   ``period_ns / 2``, and at 909 ps the simulator rounded each 454.5 ps half up, so
-  ``sclk`` ran at 910 ps (the bench item ``clock/sclk`` read "the runs applied 0.91 ns"
-  in W37). The first half is now the period's half rounded down to a whole picosecond,
+  ``sclk`` ran at 910 ps (the bench item ``clock/sclk`` of the grade top's design and
+  bench check on that bench read "the runs applied 0.91 ns"; row G12). The first half is now the period's half rounded down to a whole picosecond,
   and the second half the rest (454 + 455 ps), for ``sclk`` and for its sampling strobe
   alike. At 1.0 ns both halves stay 500 ps, as before.
 * **Guard.** A setting that is not a positive number stops the run with ``$fatal``.
@@ -394,6 +401,41 @@ The whole diff of ``tb/shs_tb.sv`` against release 1.2's bench (commit 8f155ae):
     
         for (int surface = 0; surface < 4; surface++)
           for (int register = 0; register < 4; register++)
+
+Power and IR drop of the grade (W43, W44)
+-----------------------------------------
+
+* **W43**, ``shs_part_1100`` whole with ``--record`` on commit d5242d4 (the bench
+  change), ended SIGNOFF PASS with 29 checks. Every recorded figure equals W37's but
+  power, which the bench's clocks moved from 15.3334 to 15.3307 mW at TT (-0.02%), so
+  the partition was run again whole as the bench change asked. Setup +43.0 ps at SS,
+  hold +16.3 ps at FF, IR drop 0.473% on VDD and 0.481% on VSS of 0.75%.
+* **W44**, ``shs_top_1100`` whole with ``--record`` on commit f63f20b, judged power and
+  IR drop for the first time at the grade. ``power`` passes its four items: 100% of
+  132,894 pins annotated, 115.5 mW at TT on the run ``test=workload,hclk_period_ns=2.006``,
+  ``sclk`` at 0.909 ns and ``hclk`` at 2.006 ns against the SDC's 0.909 and 2.0 ns.
+  ``ir`` passes on both rails: 2.030% on VDD (14.2 mV, at ``u_meta.u_tag_b0w0.u_ram``)
+  and 1.712% on VSS (12.0 mV, at ``u_meta.u_tag_b1w1.u_ram``), of 2.25%. The run ended
+  SIGNOFF FAIL only because the two pending rows of row G10 now failed nothing
+  ("nothing fails under the pending row ...: remove the row"); commit 30d4d5a removed
+  them. Its 28 other checks pass as in W40 (setup +17.7 ps, hold +11.0 ps).
+* **Power at TT**, W44: 115.5 mW for the block, of which 102.0 mW is macros (the four
+  partitions at W43's 15.33 mW each, and the top's SRAMs with their fixed estimates),
+  29.9 mW internal, 7.1 mW switching and 1.13 mW
+  leakage of the top's own cells; the 1.2 base read 108.4 mW at 1.0 GHz (+6.5%).
+* **IR split** (``make r13-ir-split`` on W43 and W44), against the grade's 0.75% in the
+  partition, 2.25% at the top and 3% in all:
+
+  ======  ==============  =============  =========  ===========================
+  Rail    Partition       Top            Sum        1.2 base (W28 + W30)
+  ======  ==============  =============  =========  ===========================
+  VDD     0.473%          2.030%         2.502%     0.21% + 1.90% = 2.11%
+  VSS     0.481%          1.712%         2.193%     0.29% + 1.60% = 1.88%
+  ======  ==============  =============  =========  ===========================
+
+  Neither level needed a change for power or IR drop. The top's worst drop lies at
+  the metadata SRAMs, on both rails. The 1.2 base's place is not in the records, so
+  the two places were not compared.
 
 Hold margin of the grade's partition (row G7)
 ---------------------------------------------
