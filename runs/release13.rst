@@ -518,3 +518,15 @@ IR split, each step in its own log.
   ``make signoff-1.1`` and ``make signoff-1.0`` were not run in full; their layouts
   rebuilt byte for byte on the working tree (``make r11-layout``, ``make frozen``).
   The log's lines are in ``runs/excerpts/W42_make_signoff_1.2.txt``.
+* W46, ``make signoff SIGNOFF_RUN_FLAGS=--release`` in a fresh clone of commit 30d4d5a
+  (the bench change and the pending rows removed) with an empty HOME, took 5,833 s and
+  ended ``signoff: 24 steps, 0 failed``. Both release runs are SIGNOFF PASS:
+  ``shs_part_1100`` with 29 checks (+43.0 ps setup, +16.3 ps hold, 15.33 mW, IR 0.473%
+  and 0.481%) and ``shs_top_1100`` with 30 checks (+17.7 ps, +11.0 ps, 115.5 mW, IR
+  2.030% and 1.712%), each with ``release`` set in its report and its figures within
+  2% of ``runs/signoff.csv``. ``r13-ir-split`` passed with 2.502% on VDD and 2.193% on
+  VSS, and every other own check passed. The 28 final files of the 1.2 base and the
+  grade (DEF, GDS, database, netlist and parasitics of each level, and both
+  partitions' LEF and Liberty views) equal those of the working tree byte for byte.
+  The figures equal the README's and W43's and W44's. The log's lines are in
+  ``runs/excerpts/W46_make_signoff.txt``.

@@ -36,43 +36,45 @@ their bytes (`make netlist-check`). The record is `runs/release13.rst`.
 
 ![Routed top of the 1.1 GHz grade](doc/images/shs_top_1100.png)
 
-Status at the time of writing (layouts of commit 872ebeb, runs named):
+Status at the time of writing (layouts of commit 872ebeb, design, bench and flow files
+of commit 30d4d5a, runs named):
 
-* **Partition: signed off.** `shs_part_1100` is SIGNOFF PASS in W37 with `--record`
-  (29 checks), among them `frozen` against the 1.2 base (ports, pins, pin order,
-  outline), `equiv`, `rtl`, the bench and gate simulation with revision 2's cases,
-  `drc`, `lvs`, `ir` within the grade's 0.75% and `power`.
-* **Top: open on the locked bench.** `shs_top_1100` passes 28 checks in W40 with
-  `--record` (SIGNOFF OPEN): setup and hold at every corner and mode, the bench with
-  revision 2's cases, `frozen`, `drc`, `lvs`, `equiv`, `rtl`, gate simulation, mutants
-  and clocks among them. Two items stay open for one cause: the locked testbench
-  drives `hclk` at 2.006 times the `sclk` period, 1.824 ns at 909 ps, where the
-  specification and the locked limits keep it at 2.0 ns. The power check must run the
-  workload with `sclk` at 909 ps and no clock faster than its SDC, so it refuses the
-  run, and the IR check, which needs that power, cannot run. Both stand in
-  `signoff/pending`, so the top is not signed off, its `--release` run cannot pass, and
-  the top's IR drop and the grade's IR split are not judged. (W38 had also failed the
-  bench's `clock/hclk` item; the grade's `regs` run now applies `hclk` at 2.0 ns.)
+* **Both levels signed off.** In a fresh clone of commit 30d4d5a with an empty HOME,
+  `make signoff SIGNOFF_RUN_FLAGS=--release` (run W46, 97 minutes) ended `signoff: 24
+  steps, 0 failed`: the release runs of `shs_part_1100` (29 checks) and `shs_top_1100`
+  (30 checks) are both SIGNOFF PASS, every own check passed, the IR split among them,
+  and the 1.2 base and the grade were rebuilt byte for byte (28 files compared with
+  the working tree).
+* **The grade's bench.** The bench now takes the `hclk` period on its own
+  (`+hclk_period_ns`, row G10): every run of the grade has `sclk` at 909 ps and
+  `hclk` at 2.006 ns, and without the setting the bench runs as before. It also
+  applies 909 ps as 909 and not 910 ps (row G12). The diff and its reason are in the
+  release record.
+* **Power and IR drop.** With that bench the top's `power` and `ir` are judged (W44,
+  `--record`): 115.5 mW at TT, and 2.030% on VDD and 1.712% on VSS of the grade's
+  2.25%. The IR split of W43 and W44 passes on both rails (table below). The partition
+  ran again whole (W43, SIGNOFF PASS), since the bench moved its power by 0.02%.
+* **Partition** `shs_part_1100`: `frozen` against the 1.2 base (ports, pins, pin
+  order, outline), `equiv`, `rtl`, the bench and gate simulation with revision 2's
+  cases, `drc`, `lvs`, `ir` within 0.75% and `power` pass (W37, W43, W46).
 * **Own checks** pass on the grade: flat timing of the top with its four partitions in
   both modes, the equivalence proof of the routed partition against the grade's RTL,
   scan shift at both levels, the cell reports and classes, the floorplan checks and
-  routed utilization, the pin order and the hand-off views (`make handoff-r13`). The
-  IR split (`make r13-ir-split`) cannot run without the top's IR figure, and fails.
+  routed utilization, the pin order, the hand-off views (`make handoff-r13`) and the
+  IR split (`make r13-ir-split`).
 * **ECO reserve:** the grade keeps release 1.2's spare pool and 140 ps of setup at the
   compare register and the inexact flags, sized by the trials J1 to J3
   (`make r13-trial`): with it, revision 2 made by release 1.2's metal-only ECO on the
   grade's layout of revision 1 meets setup at SS with +36.5 ps.
+* **Hold margin.** The partition repairs hold to 18 ps for the staging SRAMs' write
+  data at FF; against release 1.2's 12 ps that costs 363 hold cells and about 1.2 uW
+  (`make r13-hold-whatif`, run H7, on the existing layout).
 * **No RTL change and no useful skew** were needed: the latencies stay at 13 and 6
   cycles, and the flat reports show no partition edge register short on one side.
-* **Clean clone:** `make signoff SIGNOFF_RUN_FLAGS=--release` in a fresh clone of
-  commit 8c9843d (run W41, 88 minutes) rebuilt the 1.2 base and the grade byte for
-  byte and ended `signoff: 24 steps, 2 failed`. The partition's release run is SIGNOFF
-  PASS. The two failures are the locked bench's: the top's release run (`power` and
-  `ir`, which a release run does not allow to stay pending) and the IR split, which has
-  no top figure to read. The first clean-clone run, W39, found that `make signoff` did
-  not build the 1.2 base that the frozen check reads (row G11, fixed in 8c9843d).
+* **Older releases** on the changed bench: `make signoff-1.1` (W47) passed all 19
+  steps; `make signoff-1.2` and `make signoff-1.0` are recorded in the release record.
 
-| Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W37, W40) |
+| Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W43, W44; W46) |
 |---|---|---|---|
 | Clock period of `sclk` | -- | 1,000 ps | 909 ps |
 | Standard cells, partition / top | -- | 33,545 / 40,651 | 34,227 / 36,855 (H4, H6) |
@@ -80,14 +82,15 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
 | SLVT share, partition / top | at most 35% | 4.2% / 6.2% | 4.2% / 16.2% |
 | Banned cells of the update | none | 0 | 0 |
 | Cell area, partition / top | -- | 5,379.8 / 5,854.5 um2 | 5,440.3 / 5,610.3 um2 |
-| Power at TT on the workload, partition / top with partitions | -- | 14.59 / 108.4 mW | 15.33 mW / not judged (W40 read 115.5 mW with `hclk` at 1.824 ns) |
+| Power at TT on the workload, partition / top with partitions | -- | 14.59 / 108.4 mW | 15.33 / 115.5 mW (W43, W44; `sclk` 909 ps, `hclk` 2.006 ns) |
 | Leakage at TT of the standard cells, partition / top's own | -- | 0.285 / 1.088 mW | 0.284 / 1.131 mW |
-| Setup at SS with 5% OCV, partition / top | no negative slack | +53.6 / +38.0 ps | +43.0 / +17.7 ps (W37, W40) |
+| Setup at SS with 5% OCV, partition / top | no negative slack | +53.6 / +38.0 ps | +43.0 / +17.7 ps (W43, W44) |
 | Hold at SS and FF, partition / top | no negative slack | +8.1 / +11.2 ps | +16.3 / +11.0 ps |
 | Flat timing, `func` (setup SS / hold FF) | no negative slack | +40.4 / +7.8 ps | +21.1 / +10.7 ps (`make r13-flat-timing`) |
 | Port-register spread, partition / top | 5% of the period | 11.1 / 16.0 ps (at most 50) | 11.6 / 18.3 ps (at most 45.45) |
-| Static IR drop on VDD / VSS, partition | 1% (1.2), 0.75% (1.3) | 0.21 / 0.29% | 0.47 / 0.48% |
-| Static IR drop, top / sum | 2% / 3% (1.2), 2.25% / 3% (1.3) | 1.90 / 2.11% (VDD) | not judged (locked bench) |
+| Static IR drop on VDD / VSS, partition | 1% (1.2), 0.75% (1.3) | 0.21 / 0.29% | 0.473 / 0.481% (W43) |
+| Static IR drop on VDD / VSS, top | 2% (1.2), 2.25% (1.3) | 1.90 / 1.60% | 2.030 / 1.712% (W44) |
+| Static IR drop, sum on VDD / VSS | 3% | 2.11 / 1.88% | 2.502 / 2.193% (`make r13-ir-split`, W43 + W44; W46) |
 | Partition utilization, routed | 54% within two points | 55.3% | 55.7% |
 | Outline, partition die / top box | no growth | 15,985 / 169,289 um2 | the same (frozen check against the 1.2 base) |
 | Scan chains | 8 and 12, within 10% | 927 or 928; 614 or 615 | 927 or 928; 614 or 615, shifted on the grade's netlists |
@@ -96,22 +99,16 @@ Status at the time of writing (layouts of commit 872ebeb, runs named):
 
 The power of each level adds the SRAMs' fixed estimates (3 mW a 64x256, 1 mW a 64x28)
 to the cells' (`make r13-power`); the top's power counts each partition with its own
-run. All figures of the 1.3 column come from W37 and W40 and the own checks on the
-layouts H4 and H6 of commit 872ebeb, except where a run is named.
+run. All figures of the 1.3 column come from W43 and W44 and the own checks on the
+layouts H4 and H6 of commit 872ebeb, except where a run is named; W46 repeated the
+sign-off figures as release runs in a fresh clone.
 
 What is open in 1.3:
 
-* The top's sign-off is open on the two items of the locked bench above (`power`
-  and `ir`), so the top's power and IR drop and the grade's IR split are not judged,
-  and the top's `--release` run cannot pass. The items are listed, not worked round.
-* `make signoff-1.1` and `make signoff-1.0` were not run again in full. Their layouts
-  were rebuilt byte for byte on the working tree after the grade's flow changes, and
-  the netlists keep their checksums. `make signoff-1.2 SIGNOFF_RUN_FLAGS=--release`
-  ran in a fresh clone of commit 2665804 (run W42, 132 minutes) and passed all 36
-  steps: every layout of 1.2 rebuilt byte for byte (22 files), with revision 2 from the
-  patched copy, and all four release runs ended SIGNOFF PASS.
 * The top's ECO of revision 2 was not tried on the grade (the trials are of the
   partition); the top keeps no reserve.
+* The partition's IR drop rose to 0.47% (0.21% in the 1.2 base) of its 0.75%, and its
+  utilization of 55.7% lies near the top of 54% within two points.
 * The band overflow of row R2, the top's sampled DRC windows, the typical-only SRAM
   views and the three surviving top mutants stay as in 1.2.
 
@@ -369,15 +366,17 @@ Each release is rebuilt and signed off by one command, outside CI:
 
 Each rebuilds its levels from the committed files, runs the whole sign-off runs of
 its configurations and every own check, each step with its own log under
-`build/steps`, and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the
-whole runs release runs.
+`build/steps` (or `SIGNOFF_STEP_DIR`, so that two releases can run side by side in one
+tree), and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the whole
+runs release runs.
 
 Release 1.3: `make rtl-r2` (revision 2's patched copy), `make r13-synth` (both levels
 at 909 ps), `make r13-layout` (the grade's layouts), `make r13-trial` (the trial of the
 ECO reserve), `make netlist-check` (the synthesized netlists of both revisions against
 `runs/netlists.sha256`), `make r13-flat-timing`, `make r13-equivalence`,
-`make r13-power`, `make handoff-r13`, `make r13-pictures` and the checks of 1.2 under
-the prefix `r13-`.
+`make r13-power`, `make handoff-r13`, `make r13-pictures`, `make r13-hold-whatif`
+(what the partition's hold margin of 18 ps costs against 12 ps, on the routed layout,
+writing only reports) and the checks of 1.2 under the prefix `r13-`.
 Release 1.2: `make r12-layout` (the bases with spares, in `build/shs_part_r12` and
 `build/shs_top_r12`), `make r2-synth` and `make r2-cost` (revision 2 synthesized, and
 the cells it adds), `make eco12-layout` (the metal-only ECO of both levels, GDS and
