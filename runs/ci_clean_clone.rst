@@ -85,3 +85,13 @@ of the grade's top (W38) and a flat timing run shared its CPUs: all 25 steps pas
 635 s (``ci: 25 passed, 0 failed``). The longest chain was again the top's bench and
 mutants (``mutants-shs_top`` 507 s); the partition's chain took about 6 minutes, most
 of it the early checks (230 s).
+
+Run C7: CI with the grade's bench change
+----------------------------------------
+
+C7 ran ``.ci/run`` in a fresh clone of commit 31f0bc1 (the bench that takes the
+``hclk`` period on its own, the grade's runs at ``hclk`` 2.006 ns, the step folder
+setting and the hold what-if) with an empty HOME, while whole sign-off runs of
+releases 1.0 and 1.2 (W48, W50) shared the machine: all 25 steps passed in 629 s
+(``ci: 25 passed, 0 failed``). The longest step was again the top's mutants
+(``mutants-shs_top`` 517 s).
