@@ -31,6 +31,7 @@ include tools/tools.mk
 -include mk/revision2.mk
 -include mk/eco12.mk
 -include mk/release13.mk
+-include mk/layout_sums.mk
 
 # Sources
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))

@@ -783,3 +783,20 @@ release's record (H1 to H6, J1 to J3, W36 on).
      - sign-off ``bench`` item ``clock/sclk``; ``power`` item ``period/sclk``
      - passes: "the runs applied 0.909 ns" in W43 and W44, and the workload runs
        ``sclk`` at 0.909 ns.
+   * - G13
+     - The GDS stream rules of both levels (``flow/part/part.mk``, ``flow/top/top.mk``)
+       rerun by date, not by content: in a fresh checkout every file is newer than
+       every GDS, so the first run of each release streamed its GDS again (seen at the
+       start of W45, W47 and W48). The streams are byte for byte the same where a
+       record exists (W46 against the working tree, release 1.0's frozen check in
+       W48), but the rule breaks the project's rule that a stage reruns only when its
+       inputs' content changes.
+     - low
+     - Not changed in 1.3: every partition stage signs ``flow/part/part.mk``, so an
+       edit there would lay out every partition of every release again. Instead
+       ``runs/layouts.sha256`` (``make layout-sums-record``, 60 files of releases 1.0's
+       ECO, 1.1, 1.2 and 1.3, with ``make layout-sums-check`` and its bad input) holds
+       each layout file to its checksum, so a stream that changed a byte would fail.
+     - ``make layout-sums-check`` and ``make layout-sums-check-bad``
+     - open: the rule stays date-based; the check passes on the working tree and
+       its bad input fails.
