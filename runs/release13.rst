@@ -433,9 +433,9 @@ Power and IR drop of the grade (W43, W44)
   VSS     0.481%          1.712%         2.193%     0.29% + 1.60% = 1.88%
   ======  ==============  =============  =========  ===========================
 
-  Neither level needed a change for power or IR drop. The top's worst drop lies at
-  the metadata SRAMs, on both rails. The 1.2 base's place is not in the records, so
-  the two places were not compared.
+  Neither level needed a change for power or IR drop. The top's worst drop lies where
+  the 1.2 base's does (W50): at ``u_meta.u_tag_b0w0.u_ram`` on VDD (13.3 mV there at
+  1.0 GHz, 14.2 mV at 909 ps) and ``u_meta.u_tag_b1w1.u_ram`` on VSS (11.2 and 12.0 mV).
 
 Hold margin of the grade's partition (row G7)
 ---------------------------------------------
@@ -478,6 +478,67 @@ repaired it to 12 ps, and ends with 1,492 hold cells against the 1.2 base's 1,21
 * **Not done.** The partition was not laid out again for this: the figures come from
   the what-if on the existing layout. A lower margin would need a new layout and a new
   sign-off run to show that flat timing still meets hold inside the partitions.
+
+Older releases on the changed bench
+-----------------------------------
+
+With the changed bench, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+signoff-1.0`` ran whole in the working tree, each with its own step folder
+(``SIGNOFF_STEP_DIR``), beside the grade's runs. The design, bench and flow files were
+those of commit 30d4d5a throughout; the commits after it while they ran added records
+and the layout checksum check only. None of the three gives ``+hclk_period_ns``, so
+their benches derive ``hclk`` as before. 1.1 and 1.0 had last run whole before
+revision 2's bench changes.
+
+* **W45 and W49 (1.2), stopped by memory.** W45 ran from 04:09 beside W43, W44, W46,
+  W47 and a first start of W48. At 05:45 two top runs, two partition runs and a flat
+  timing run filled the machine's 47 GB, and the kernel's out-of-memory killer ended
+  the run of ``shs_top_r12_eco`` (19 checks had passed). W45 ended with 36 steps
+  and 2 failed: that run, and the ECO's IR split, which then had no top report. The
+  first start of W48 was stopped at once. W49, started again beside W46 and W48, lost
+  the run of ``shs_top_r12`` the same way at 06:30 (7 checks had passed) and
+  was stopped. From then on the machine had 24 GB of swap, and no more than two top
+  runs went at once.
+* **W47 (1.1)**, ``make signoff-1.1`` from 04:59: ``signoff: 19 steps, 0 failed`` in
+  4,367 s. Both whole runs are SIGNOFF PASS.
+* **W48 (1.0)**, ``make signoff-1.0`` from 06:12 (lanes of 4 threads): ``signoff: 37
+  steps, 0 failed`` in 8,580 s, the ``frozen`` check of the 1.0 layouts, the kit update
+  and its ECO among them. All four whole runs are SIGNOFF PASS, and both IR splits
+  pass (2.007% on VDD and 2.193% on VSS).
+* **W50 (1.2)**, ``make signoff-1.2`` from 06:33 (lanes of 4 threads): ``signoff: 36
+  steps, 0 failed`` in 7,977 s. All four whole runs are SIGNOFF PASS.
+
+======================  =====  ============  =========  =========  ==========  ===============
+Configuration           Run    Verdict       Setup      Hold       Power TT    IR VDD / VSS
+======================  =====  ============  =========  =========  ==========  ===============
+``shs_part``            W48    SIGNOFF PASS  +68.2 ps   +14.8 ps   13.92 mW    0.183 / 0.223%
+``shs_top``             W48    SIGNOFF PASS  +14.1 ps   +15.9 ps   106.32 mW   1.824 / 1.970%
+``shs_part_eco``        W48    SIGNOFF PASS  +64.0 ps   +15.7 ps   13.94 mW    0.183 / 0.223%
+``shs_top_eco``         W48    SIGNOFF PASS  +13.8 ps   +17.9 ps   106.79 mW   1.824 / 1.970%
+``shs_part_r11``        W47    SIGNOFF PASS  +61.9 ps   +9.9 ps    14.13 mW    0.245 / 0.311%
+``shs_top_r11``         W47    SIGNOFF PASS  +39.2 ps   +10.2 ps   106.06 mW   1.896 / 1.599%
+``shs_part_r12``        W50    SIGNOFF PASS  +53.6 ps   +8.1 ps    14.59 mW    0.210 / 0.286%
+``shs_top_r12``         W50    SIGNOFF PASS  +38.0 ps   +11.2 ps   108.40 mW   1.895 / 1.599%
+``shs_part_r12_eco``    W50    SIGNOFF PASS  +43.5 ps   +8.1 ps    14.60 mW    0.210 / 0.286%
+``shs_top_r12_eco``     W50    SIGNOFF PASS  +38.0 ps   +11.2 ps   108.44 mW   1.895 / 1.599%
+======================  =====  ============  =========  =========  ==========  ===============
+
+Every figure that ``runs/signoff.csv`` holds for these configurations (15 to 17 each:
+slack, power, area, cells, wire length and the bench's figures) came out equal to its
+recorded value, so each release passes as before; the ``record`` check of each run
+passes. The IR splits of 1.2 pass as before: 2.106% on VDD and 1.884% on VSS for the
+base and for the ECO (W50).
+
+Their layouts and netlists: release 1.0's frozen layouts and netlists equal
+``runs/frozen.sha256`` (the ``frozen`` step of W48), the four synthesized netlists of
+both revisions equal ``runs/netlists.sha256`` (W46), and the 1.2 base and the grade
+were rebuilt byte for byte in W46. The GDS files of 1.0's ECO and of 1.1 were streamed
+again at the start of W48 and W47 by the date-based stream rule (row G13), and their
+earlier bytes were not kept, so they are compared only through the sign-off runs
+(``drc``, ``lvs`` and equal figures). ``runs/layouts.sha256`` now records all 60 layout
+files of 1.0's ECO, 1.1, 1.2 and 1.3 (``make layout-sums-check``), which a later
+rebuild is held to. The log lines are in ``runs/excerpts/W47_make_signoff_1.1.txt``,
+``W48_make_signoff_1.0.txt`` and ``W50_make_signoff_1.2.txt``.
 
 Clean-clone runs of ``make signoff``
 ------------------------------------

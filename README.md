@@ -71,8 +71,16 @@ of commit 30d4d5a, runs named):
   (`make r13-hold-whatif`, run H7, on the existing layout).
 * **No RTL change and no useful skew** were needed: the latencies stay at 13 and 6
   cycles, and the flat reports show no partition edge register short on one side.
-* **Older releases** on the changed bench: `make signoff-1.1` (W47) passed all 19
-  steps; `make signoff-1.2` and `make signoff-1.0` are recorded in the release record.
+* **Older releases** pass as before on the changed bench, each run whole in the working
+  tree on the design, bench and flow files of 30d4d5a: `make signoff-1.2` (W50, 36
+  steps, 0 failed), `make signoff-1.1` (W47, 19 steps, 0 failed) and `make
+  signoff-1.0` (W48, 37 steps, 0 failed). All ten of their whole runs are SIGNOFF PASS
+  with every recorded figure equal to `runs/signoff.csv`. Two earlier 1.2 runs (W45,
+  W49) each lost one top run to the machine's memory and were run again; the release
+  record gives them.
+* **Layout checksums.** `runs/layouts.sha256` holds the 60 layout files of 1.0's ECO,
+  1.1, 1.2 and 1.3 (`make layout-sums-check`, with its bad input). The GDS stream
+  rules still rerun by date (row G13, open).
 
 | Figure | Limit or target | 1.2 base (W28, W30) | 1.3 grade (W43, W44; W46) |
 |---|---|---|---|
@@ -107,6 +115,11 @@ What is open in 1.3:
 
 * The top's ECO of revision 2 was not tried on the grade (the trials are of the
   partition); the top keeps no reserve.
+* The GDS stream rules of both levels rerun by date, not by content (row G13); the
+  layout checksums catch a changed byte, and the re-streamed GDS files of 1.0's ECO
+  and 1.1 were judged by sign-off only, their earlier bytes not having been kept.
+  `make layout-sums-check` is not a step of `make signoff`, whose clone builds only
+  the 1.2 base and the grade.
 * The partition's IR drop rose to 0.47% (0.21% in the 1.2 base) of its 0.75%, and its
   utilization of 55.7% lies near the top of 54% within two points.
 * The band overflow of row R2, the top's sampled DRC windows, the typical-only SRAM
@@ -359,10 +372,10 @@ run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.3, the 1.1 GHz grade: both levels, the reserve trial, two whole runs
+    make signoff          # release 1.3, the 1.1 GHz grade, about 100 minutes: both levels, the reserve trial, two whole runs
     make signoff-1.2      # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
-    make signoff-1.1      # release 1.1 (commit b5801f9), about 76 minutes
-    make signoff-1.0      # release 1.0 (commit 2c30fd2), about two hours
+    make signoff-1.1      # release 1.1 (commit b5801f9), about 73 minutes
+    make signoff-1.0      # release 1.0 (commit 2c30fd2), about two and a half hours
 
 Each rebuilds its levels from the committed files, runs the whole sign-off runs of
 its configurations and every own check, each step with its own log under
