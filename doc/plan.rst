@@ -798,3 +798,17 @@ Power and IR drop
 The logic's power rises about in step with the clock and the SRAMs' estimates stay at
 3 mW and 1 mW. The static IR budget is shared out as 0.75% in the partition and 2.25% at
 the top for this grade, with the sum at 3%.
+At 909 ps the top reads 115.5 mW at TT and 2.030% on VDD and 1.712% on VSS, and the
+partition 0.473% and 0.481%, for sums of 2.502% and 2.193% (runs W43 and W44, as the
+release record gives them).
+
+Bench clocks
+~~~~~~~~~~~~
+
+The bench of releases 1.0 to 1.2 derives ``hclk`` from the ``sclk`` period (2.006
+times it). The grade's runs give the ``hclk`` period on its own,
+``+hclk_period_ns=2.006``, so that every run has ``sclk`` at 909 ps and ``hclk`` 0.3%
+slower than its 2.0 ns; the phase of ``hclk`` then moves by 188 ps a cycle against
+``sclk`` and meets every picosecond of it. Without the setting the bench runs as
+before, so the older releases' runs do not change. The bench applies each half of
+``sclk`` in whole picoseconds that add up to the period (454 and 455 ps at 909 ps).
