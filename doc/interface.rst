@@ -51,7 +51,8 @@ Quad requests (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Pixel ``p`` (0 to 3) of the quad uses the slice ``[3p+2:3p]`` of the origin fields,
-``[8p+7:8p]`` of the fractions and ``[32p+31:32p]`` of the reference.
+``[8p+7:8p]`` of the fractions, ``[32p+31:32p]`` of the reference and
+``[16p+15:16p]`` of ``qres_result``, and bit ``p`` of the masks.
 
 =====================  =====  ======  ==============================================
 Port                   Dir    Width   Meaning
@@ -243,8 +244,8 @@ Port                   Dir    Width   Meaning
 ``rr_data``            in     512     the line
 ``pr_valid``           out    1       pulse: quad result
 ``pr_tag``             out    8       tag
-``pr_mask``            out    4       active pixels
-``pr_result``          out    64      filtered results
+``pr_mask``            out    4       active pixels, as ``qres_mask``
+``pr_result``          out    64      filtered results, as ``qres_result``
 ``pr_credit``          in     1       pulse: one result FIFO entry freed
 =====================  =====  ======  ==============================================
 
@@ -265,5 +266,8 @@ top pulses ``pr_credit`` when the collector takes an entry of that partition's
 FIFO. It spends a raw request credit with each ``rq_valid``, and the top pulses
 ``rq_credit`` when it moves that partition's entry onto ``l1_req``. A partition
 has at most one ``mq_valid`` outstanding, and ``mf_valid`` comes only in answer to
-it. ``rr_valid`` comes only for a slot that the partition has requested. The
-loops behind these counts are derived in the specification's section Credit loops.
+it. ``rr_valid`` comes only for a slot that the partition has requested. Each
+answer, ``mf_valid`` to ``mq_valid`` and ``rq_credit`` and ``rr_valid`` to
+``rq_valid``, may come at any edge after the one that samples the request it
+answers. The loops behind these counts are derived in the specification's section
+Credit loops.

@@ -480,15 +480,19 @@ metadata that was fetched before it.
 Raw tiles
 ---------
 
-When the data stage finds a raw tile, the partition requests from L1 each
-distinct line that holds a tap of an active pixel of the quad, once per quad. A
-quad with an active pixel needs between one and ten lines, because a tile with its
-border spans ten lines (two block columns by five block rows). The order of the
-requests within a quad is free, and the L1 id is ``{partition[1:0], slot[5:0]}``.
+When the data stage finds a raw tile, the partition requests from L1, once per
+quad, the line of each block position that holds a tap of an active pixel of the
+quad. A quad with an active pixel makes between one and ten requests, because a
+tile with its border spans ten block positions (two block columns by five block
+rows). At a ``RAW_PITCH`` of 0 or 1 two positions can name one line, and that line
+is requested for each of them, into each position's slot. At ``RAW_PITCH`` 0, for
+example, one line can be requested in slots 0, 2, 6 and 8 of one quad. The order of
+the requests within a quad is free, and the L1 id is ``{partition[1:0], slot[5:0]}``.
 
 Each raw quad takes one of two staging contexts as it leaves the data stage, and
-the contexts are used in turn. The line in block row ``r`` (0 to 4) and block
-column ``c`` (0 or 1) of the quad's tile goes into slot
+the contexts are used in turn. The first raw quad after ``srst_n`` takes context 0.
+The line in block row ``r`` (0 to 4) and block column ``c`` (0 or 1) of the quad's
+tile goes into slot
 ``{1'b0, context, 2 * r + c}``, so a context holds the ten slots of one tile. The
 older quad's lines are requested first, and the newer quad can request its own
 while the older one waits for returns or reads. A raw quad that finds both
@@ -649,9 +653,11 @@ low, and clearing it stops new quads while accepted ones complete.
 
 ``STATUS.idle`` is 1 when the results of all accepted quads have been taken at the
 south port and no L2 miss or L1 request is outstanding. ``STATUS`` is a copy of
-the ``sclk`` side taken through a two-flop synchronizer, so it lags by up to three
-``hclk`` edges. A read of a counter returns its value at the ``sclk`` edge that
-performs the read. Events reach the counters through a register, so a transfer or
+the ``sclk`` side's idle flag taken through a two-flop synchronizer, so it lags that
+flag by up to three ``hclk`` edges, and the flag, a register fed by registered
+events, falls at the ``sclk`` edge after a quad is accepted and rises two ``sclk``
+edges after the last result is taken. A read of a counter returns its value at the
+``sclk`` edge that performs the read. Events reach the counters through a register, so a transfer or
 pulse that the top samples at edge ``T`` is counted by a read performed at edge
 ``T + 2`` or later, and by none before.
 
@@ -721,7 +727,8 @@ cycle):
 * an access whose data phase is still open just after edge ``A + 1``, including
   one whose address phase was sampled at ``A + 1``. Its first ERROR cycle ends at
   edge ``A + 2`` and its data phase at ``A + 3``, also where the slave would have
-  answered OKAY at ``A + 2``.
+  answered OKAY at ``A + 2``. An access whose first ERROR cycle already ended at
+  ``A + 1`` (an unmapped address, say) ends its data phase at ``A + 2``.
 * an access whose address phase is sampled at edges ``A + 2`` to ``B + 2``.
 
 The ERROR comes from a small responder whose flops the synchronized reset does not
