@@ -19,12 +19,12 @@ endef
 FOURSTATE_BENCH := tests/fourstate_tb.sv
 FOURSTATE_BAD_PATCH := tests/cases/fourstate_no_reset.patch
 
-# $(call fourstate_sim,DIR,RTL_ROOT): DIR/sim.log and DIR/status
+# $(call fourstate_sim,DIR,RTL_ROOT[,DEFINES]): DIR/sim.log and DIR/status
 define fourstate_sim
 	$(call sim_missing,$(1)); \
 	printf '%s\n' $(addprefix $(abspath $(2))/,$(TOP_RTL)) $(abspath $(wildcard tb/models/*.sv) $(FOURSTATE_BENCH)) > $(1)/files.f; \
 	start=$$(date +%s); status=0; \
-	$(CHECK_SIM) -f $(1)/files.f --top fourstate_tb > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status; \
+	$(CHECK_SIM) -f $(1)/files.f $(addprefix -D ,$(3)) --top fourstate_tb > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status; \
 	echo "four-state run took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	grep -E '^(FAIL|ERROR)' $(1)/sim.log | head -n 12 || true; \
 	grep '^FOURSTATE' $(1)/sim.log || true
