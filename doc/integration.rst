@@ -452,8 +452,10 @@ Software
 
 After ``srst_n`` the sampler is disabled and every descriptor is 0. Software
 writes the four surface descriptors and then sets ``CONTROL.enable``. A descriptor
-may be rewritten while quads are in flight, and quads accepted after the write has
-completed use the new value. When the depth unit has rewritten metadata, software
+may be rewritten while quads are in flight. Quads accepted before the write started
+keep the old value, also while they wait at the west port, and quads accepted after
+the write has completed use the new one. A driver can therefore reuse a descriptor
+for a new surface as soon as the last quad of the old surface has been accepted. When the depth unit has rewritten metadata, software
 writes ``CONTROL.invalidate``, and quads accepted after that write has completed
 see no metadata fetched before it. ``STATUS`` can be read at any time, also while
 the ``sclk`` side is in reset.

@@ -812,3 +812,37 @@ slower than its 2.0 ns; the phase of ``hclk`` then moves by 188 ps a cycle again
 ``sclk`` and meets every picosecond of it. Without the setting the bench runs as
 before, so the older releases' runs do not change. The bench applies each half of
 ``sclk`` in whole picoseconds that add up to the period (454 and 455 ps at 909 ps).
+
+Release 1.4: the descriptor taken at acceptance
+-----------------------------------------------
+
+Release 1.4 mends the dispatcher. Up to release 1.3 the copy of the descriptor beside
+the west port register was loaded from the register file at every edge, and a dispatch
+waited one cycle after each descriptor write so that the copy was current. A quad that
+waited in the west port register for a dispatch credit, which happens under any
+back-pressure, so left with a descriptor written after it had been accepted. From
+release 1.4 the copy is loaded only at the edge that accepts the quad, from the
+descriptor that ``qreq_surface`` selects, and held while the quad waits. The hold
+after a descriptor write serves nothing then, and is removed with its register. The
+copy keeps a clock gate of its own, since the west port register is held to the west
+edge and the copy is placed with the address arithmetic. The miss port's free-entry
+assertion comes back in the same release.
+
+Both are patches on the copy of the frozen RTL, after revision 2's
+(``eco/r14/dispatch_descriptor.patch`` and ``eco/r14/miss_port_assertion.patch``, copy
+``build/rtl_r14``). The partitions do not change. Only the top is laid out again, at
+both grades, with the settings, spare pool, outline, pin order and pin layers of its
+grade's earlier layout:
+
+=============  ================================  ===============================  ==================
+Grade          Top (configuration)               Partitions                       Top settings
+=============  ================================  ===============================  ==================
+1.0 GHz        ``shs_top_r14``                   release 1.2's ECO partition      release 1.2's
+1.1 GHz        ``shs_top_r14_1100``              release 1.3's partition          release 1.3's
+=============  ================================  ===============================  ==================
+
+The change costs the top three flops (the waiting quad's surface, which nothing reads
+any more, and the hold's register) and adds one clock gate, and the latencies and the
+throughput stay at 13 and 6 cycles and 1,000 quads per 1,000 cycles. The top's earlier
+layouts of revision 2 (release 1.2's metal-only ECO and release 1.3's grade) keep the
+old dispatcher.

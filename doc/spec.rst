@@ -162,13 +162,12 @@ Each of the four descriptors holds ``META_BASE`` (bits 34:3 of the metadata base
 ``META_PITCH`` (11 bits, tiles per metadata row), ``RAW_BASE`` (32-bit line
 address), ``RAW_PITCH`` (16 bits, lines per block row) and ``FORMAT`` (0 for D24,
 1 for D32F). A request uses the descriptor as it stands when the request is
-dispatched.
+accepted at the west port.
 
-The dispatcher keeps a copy of the descriptor of the request in its west port
-register and loads it again at every edge, to keep the descriptor select out of the
-address arithmetic. A descriptor write therefore holds the dispatch for the one
-cycle after the write lands, so that no quad leaves with a stale copy. In that cycle
-``qreq_ready`` is low if the west port register holds a quad.
+The west port register takes the request's descriptor with the request, which also
+keeps the descriptor select out of the address arithmetic. A request that waits
+there for a dispatch credit keeps that copy, so a descriptor write that lands
+meanwhile reaches only requests accepted after it.
 
 The metadata tile address is
 ``{META_BASE, 3'b000} + tile_y * META_PITCH + tile_x``, modulo 2^35. Bit 0 picks
@@ -849,7 +848,7 @@ Where requests meet
    * - A fill reaches L0 at the edge at which ``ctl_invalidate`` clears it.
      - The fill serves its waiting quad and is not kept. All entries are cleared.
    * - A descriptor is written while quads of that surface are in flight.
-     - A quad uses the descriptor as it stood when it was dispatched. At the
+     - A quad uses the descriptor as it stood when it was accepted. At the
        ports, a quad accepted before the AHB write's address phase uses the old
        value, a quad accepted after its data phase ends uses the new one, and a
        quad accepted in between may use either.
