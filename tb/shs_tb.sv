@@ -69,6 +69,7 @@ module shs_tb;
   localparam int ACT_RANK_START = 23;
   localparam int ACT_RANK_CHECK = 24;
   localparam int ACT_CHECK_L1 = 25;
+  localparam int ACT_SET_DESC_BLOCKED = 26;
 
   // South port modes
   localparam int SOUTH_READY = 0;
@@ -102,6 +103,8 @@ module shs_tb;
   localparam int RESPONSE_NONE = 2;
 
   localparam int AHB_WAIT_LIMIT = 400;
+  localparam int BLOCKED_WAIT_LIMIT = 2000;
+  localparam realtime NO_TIME = 1.0e18;
 
   // Limits of the specification's figures
   localparam longint QUADS_PER_1000_MIN = 980;
@@ -351,9 +354,15 @@ module shs_tb;
   int     hrst_high_edges = 0;
   int     next_record = 0;
   logic   ahb_busy = 1'b0;
+  realtime data_phase_end = 0.0;
   logic   async_busy = 1'b0;
   logic   records_done = 1'b0;
   longint last_progress = 0;
+
+  // Bounds of the descriptor write that ALT_OK quads meet, in ns
+  logic    descriptor_write_timed = 1'b0;
+  realtime descriptor_write_start = NO_TIME;
+  realtime descriptor_write_end = NO_TIME;
 
   // Scoreboard
   logic   out_valid [256];
@@ -373,6 +382,7 @@ module shs_tb;
   longint leader_latency = 0;
   longint alt_newest_old = -1;
   longint alt_oldest_new = 64'h7FFF_FFFF_FFFF_FFFF;
+  realtime out_time [256];
   longint hit_latency [256];
   longint hit_worst = -1;
   longint miss_added_worst = -1;
@@ -624,6 +634,7 @@ module shs_tb;
     out_valid[tag] = 1'b1;
     out_record[tag] = index;
     out_cycle[tag] = cycle;
+    out_time[tag] = $realtime;
     out_sequence[tag] = accepted_total;
     order_tag[part][order_tail[part] % 256] = tag;
     order_tail[part]++;
@@ -633,6 +644,18 @@ module shs_tb;
     if (record_flag(index, ORDER_EARLY))
       early_outstanding++;
     last_progress = cycle;
+  endfunction
+
+  // A quad accepted before the descriptor write's address phase uses the old value, and one
+  // accepted after its data phase ends uses the new one. In between either is right.
+  function automatic void check_descriptor_rule(input logic [7:0] tag, input int index, input logic [63:0] old_result,
+                                                input logic [63:0] new_result);
+    if (s_qres_result === new_result && out_time[tag] < descriptor_write_start)
+      fail($sformatf("tag %02x (record %0d) accepted at %0.3f ns, before the address phase of the descriptor write at %0.3f ns, returned %h of the new descriptor; a quad accepted before the address phase must use the old descriptor, %h",
+                     tag, index, out_time[tag], descriptor_write_start, s_qres_result, old_result));
+    if (s_qres_result === old_result && out_time[tag] > descriptor_write_end)
+      fail($sformatf("tag %02x (record %0d) accepted at %0.3f ns, after the data phase of the descriptor write ended at %0.3f ns, returned %h of the old descriptor; a quad accepted after the data phase must use the new descriptor, %h",
+                     tag, index, out_time[tag], descriptor_write_end, s_qres_result, new_result));
   endfunction
 
   function automatic void take_result();
@@ -684,6 +707,8 @@ module shs_tb;
     end
     if (record_flag(index, ALT_OK) && alt_newest_old > alt_oldest_new)
       fail("a quad used the old descriptor after an earlier quad had used the new one");
+    if (record_flag(index, ALT_OK) && expected != alternate)
+      check_descriptor_rule(tag, index, expected, alternate);
 
     latency = cycle - out_cycle[tag];
     if (record_flag(index, PROBE_HIT)) begin
@@ -888,6 +913,8 @@ module shs_tb;
     rdata = '0;
     response = RESPONSE_NONE;
     ahb_start(wait_open);
+    if (descriptor_write_timed && write && descriptor_write_start == NO_TIME)
+      descriptor_write_start = $realtime;
     next_ahb_hsel = 1'b1;
     next_ahb_haddr = address;
     next_ahb_htrans = HTRANS_NONSEQ;
@@ -936,6 +963,7 @@ module shs_tb;
         return;
       end
     end
+    data_phase_end = $realtime;
     if (h_hresp === 1'b1 && !error_cycle)
       fail("ERROR response without its first cycle");
     if (h_hresp !== 1'b1 && error_cycle)
@@ -1063,6 +1091,62 @@ module shs_tb;
     surface_set[surface] = set;
   endtask
 
+  // The write's first address phase starts the window in which a quad may see either value,
+  // and the end of its last data phase closes it
+  task automatic write_descriptor_timed(input int surface, input int set);
+    descriptor_write_start = NO_TIME;
+    descriptor_write_end = NO_TIME;
+    descriptor_write_timed = 1'b1;
+    write_descriptor(surface, set, 1'b0);
+    descriptor_write_timed = 1'b0;
+    if (descriptor_write_start == NO_TIME)
+      fail($sformatf("descriptor set %0d changes no register of surface %0d", set, surface));
+    else
+      descriptor_write_end = data_phase_end;
+  endtask
+
+  // Waits until the west port has held a presented quad back for the given number of edges
+  task automatic wait_west_blocked(input int cycles, output logic blocked, output realtime since);
+    int length;
+    longint limit;
+    length = 0;
+    limit = cycle + BLOCKED_WAIT_LIMIT;
+    blocked = 1'b0;
+    since = NO_TIME;
+    while (cycle < limit) begin
+      @(posedge sclk);
+      if (qreq_valid === 1'b1 && s_qreq_ready === 1'b0) begin
+        if (length == 0)
+          since = $realtime;
+        length++;
+      end else
+        length = 0;
+      if (length >= cycles) begin
+        blocked = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // The quad in the west register was accepted before the write started, and it must still
+  // be there when the write ends, or the run shows nothing about it
+  task automatic write_descriptor_blocked(input int surface, input int set, input int cycles);
+    logic blocked;
+    realtime since;
+    longint accepted;
+    wait_west_blocked(cycles, blocked, since);
+    if (!blocked) begin
+      fail($sformatf("west port never held a quad back for %0d cycles, so the descriptor write did not start", cycles));
+      return;
+    end
+    accepted = accepted_total;
+    write_descriptor_timed(surface, set);
+    $display("descriptor write to surface %0d from %0.3f to %0.3f ns, west port closed from %0.3f ns", surface,
+             descriptor_write_start, descriptor_write_end, since);
+    if (accepted_total != accepted)
+      fail("a quad was accepted during the descriptor write, so none waited at the west port through it");
+  endtask
+
   // Descriptors as the run last set them, then enable
   task automatic configure();
     for (int surface = 0; surface < 4; surface++)
@@ -1156,7 +1240,20 @@ module shs_tb;
         async_busy = 1'b1;
         fork
           begin
-            write_descriptor(a, b, 1'b0);
+            write_descriptor_timed(a, b);
+            async_busy = 1'b0;
+          end
+        join_none
+      end
+      ACT_SET_DESC_BLOCKED: begin
+        alt_newest_old = -1;
+        alt_oldest_new = 64'h7FFF_FFFF_FFFF_FFFF;
+        descriptor_write_start = NO_TIME;
+        descriptor_write_end = NO_TIME;
+        async_busy = 1'b1;
+        fork
+          begin
+            write_descriptor_blocked(a, b, c);
             async_busy = 1'b0;
           end
         join_none
@@ -1920,7 +2017,7 @@ module shs_tb;
       "reset_sclk": test_reset_sclk();
       "reset_hclk": test_reset_hclk();
       "reset_both": test_reset_both();
-      "workload", "latency", "modes", "raw", "meet", "stall", "random", "nan", "range": begin
+      "workload", "latency", "modes", "raw", "meet", "stall", "random", "nan", "range", "descriptor_wait": begin
         configure();
         run_records();
       end

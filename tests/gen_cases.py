@@ -58,6 +58,7 @@ ACT_PULSE_SRST = 22
 ACT_RANK_START = 23
 ACT_RANK_CHECK = 24
 ACT_CHECK_L1 = 25
+ACT_SET_DESC_BLOCKED = 26
 
 # L1 modes
 L1_RANDOM = 0
@@ -380,12 +381,17 @@ class Case:
         self.mark(ACT_SET_DESC, surface, set_index)
         self.surface_set[surface] = set_index
 
-    def set_descriptor_async(self, surface, set_index):
+    def set_descriptor_async(self, surface, set_index, blocked=0):
+        """A descriptor write in flight with the quads that follow. With blocked, the bench starts it
+        once the west port has held a quad back for that many cycles."""
         old = self.desc(surface).registers()
         new = self.sets[set_index].registers()
         if sum(1 for a, b in zip(old, new) if a != b) != 1:
             raise ValueError("an in-flight descriptor change must touch exactly one register")
-        self.mark(ACT_SET_DESC_ASYNC, surface, set_index)
+        if blocked:
+            self.mark(ACT_SET_DESC_BLOCKED, surface, set_index, blocked)
+        else:
+            self.mark(ACT_SET_DESC_ASYNC, surface, set_index)
         self.pending_set = (surface, set_index)
 
     def join(self):
@@ -1413,6 +1419,43 @@ def run_range(case):
     case.mark(ACT_WAIT_IDLE)
 
 
+def run_descriptor_wait(case):
+    """With the south port stalled, a quad waits in the west register for a dispatch credit while
+    META_BASE of its surface is written. It was accepted long before the write, so it keeps the
+    old descriptor, and the quads accepted after the write take the new one. The two bases hold
+    clear tiles at depths 0 and 0xFFFFFF00, so LESS against 0x100 gives 0 or 65,535."""
+    case.mark(ACT_INVALIDATE)
+    case.mark(ACT_L2_MODE, 4, 12, 100)
+    start = case.desc(0)
+    old_index = case.add_set(m.Descriptor(0x1000, 128, start.raw_base, start.raw_pitch, m.D24))
+    new_index = case.add_set(m.Descriptor(0x2000, 128, start.raw_base, start.raw_pitch, m.D24))
+    case.set_descriptor(0, old_index)
+    near = m.Metadata(m.MODE_CLEAR, 0, (m.Plane(0, 0, 0), m.Plane()))
+    far = m.Metadata(m.MODE_CLEAR, 0, (m.Plane(0xFFFFFF00, 0, 0), m.Plane()))
+    for partition in range(4):
+        tile = (4 + partition, 0)
+        case.make_tile(0, *tile, m.MODE_CLEAR, meta=near)
+        case.surface_set[0] = new_index
+        case.make_tile(0, *tile, m.MODE_CLEAR, meta=far)
+        case.surface_set[0] = old_index
+
+        # Tile into L0, then more quads than the stalled partition can hold
+        warm(case, 0, tile)
+        case.mark(ACT_WAIT_IDLE)
+        # A stall of 300 cycles or more makes the bench want results from all four partitions after it
+        case.mark(ACT_SOUTH_MODE, SOUTH_STALL, c=250)
+        case.set_descriptor_async(0, new_index, blocked=70)
+        for _ in range(40):
+            quad = case.quad(0, *tile, func=m.LESS, mask=0xF, frac_x=[0] * 4, frac_y=[0] * 4, ref=[0x100] * 4)
+            old_result = case.request(quad, ALT_OK)
+            new_result, _ = case.expected(quad, case.sets[new_index])
+            if (old_result, new_result) != (0, 0xFFFF_FFFF_FFFF_FFFF):
+                raise AssertionError("the two descriptors do not give 0 and 65,535")
+        case.join()
+        case.mark(ACT_WAIT_IDLE)
+        case.set_descriptor(0, old_index)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "latency": (run_latency, 12),
@@ -1428,6 +1471,7 @@ RUNS = {
     "random_2": (run_random, 2),
     "nan": (run_nan, 21),
     "range": (run_range, 22),
+    "descriptor_wait": (run_descriptor_wait, 23),
 }
 
 
