@@ -31,6 +31,7 @@ include tools/tools.mk
 -include mk/revision2.mk
 -include mk/eco12.mk
 -include mk/release13.mk
+-include mk/release14.mk
 -include mk/layout_sums.mk
 
 # Sources
@@ -64,9 +65,9 @@ $(BUILD)/%/synth/cell_report.txt: $(BUILD)/%/synth/$$*.v scripts/cell_report.py
 	head -n 1 $@
 
 # Bench and design checks of the sign-off command, each level in its own folder
-.PHONY: bench bench-shs_top bench-shs_part
+.PHONY: bench bench-shs_top bench-shs_part bench-shs_top_r14
 bench: bench-shs_top bench-shs_part
-bench-shs_top bench-shs_part: bench-%:
+bench-shs_top bench-shs_part bench-shs_top_r14: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench -j $(SIGNOFF_CORES)
 
 # Coverage and mutants of the sign-off command, each level in its own folder
@@ -141,11 +142,17 @@ SIGNOFF_INPUTS_shs_part_r11 ?= $(PART_NETLIST) $(BUILD)/shs_part_r11/final/shs_p
 	$(BUILD)/shs_part_r11/final/shs_part.gds
 SIGNOFF_INPUTS_shs_top_r11 ?= $(TOP_NETLIST) $(BUILD)/shs_top_r11/final/shs_top.def $(BUILD)/shs_top_r11/final/shs_top.gds \
 	$(BUILD)/shs_part_r11/views/shs_part.lef $(BUILD)/shs_part_r11/views/shs_part_ss.lib
+SIGNOFF_INPUTS_shs_top_r14 ?= $(R14_COPY)/applied $(R14_TOP_NETLIST) $(R14_TOP_BUILD)/final/shs_top.def \
+	$(R14_TOP_BUILD)/final/shs_top.gds $(BUILD)/shs_part_r12_eco/views/shs_part.lef \
+	$(BUILD)/shs_part_r12_eco/views/shs_part_ss.lib
+SIGNOFF_INPUTS_shs_top_r14_1100 ?= $(R14_COPY)/applied $(R14G_TOP_NETLIST) $(R14G_TOP_BUILD)/final/shs_top.def \
+	$(R14G_TOP_BUILD)/final/shs_top.gds $(BUILD)/shs_part_1100/views/shs_part.lef \
+	$(BUILD)/shs_part_1100/views/shs_part_ss.lib
 
 WHOLE_SIGNOFF_CORES ?= 8
 
 WHOLE_SIGNOFF_CONFIGS := shs_part shs_top shs_part_eco shs_top_eco shs_part_r11 shs_top_r11 shs_part_r12 shs_top_r12 \
-	shs_part_r12_eco shs_top_r12_eco shs_part_1100 shs_top_1100
+	shs_part_r12_eco shs_top_r12_eco shs_part_1100 shs_top_1100 shs_top_r14 shs_top_r14_1100
 .PHONY: $(foreach config,$(WHOLE_SIGNOFF_CONFIGS),signoff-$(config))
 SIGNOFF_RUN_FLAGS ?=
 
@@ -228,7 +235,7 @@ SIGNOFF_R12_LAST := r12-ir-split eco12-ir-split
 SIGNOFF_R12_STEPS := $(SIGNOFF_R12_BUILDS) $(SIGNOFF_R12_PART_RUNS) $(SIGNOFF_R12_TOP_RUNS) $(SIGNOFF_R12_CHECKS) \
 	$(SIGNOFF_R12_LAST)
 
-# make signoff: release 1.3, the 1.1 GHz grade of both levels, in the same lanes, with
+# make signoff-1.3: release 1.3, the 1.1 GHz grade of both levels, in the same lanes, with
 # the synthesized netlists of both revisions held to their checksums and the trial of
 # the grade's ECO reserve. The 1.2 base is built first, since the grade's frozen check
 # holds its ports, pins, pin order and outline to the base's DEFs.
@@ -241,6 +248,24 @@ SIGNOFF_R13_CHECKS := r13-part-check r13-part-check-routed r13-part-check-routed
 SIGNOFF_R13_LAST := r13-ir-split
 SIGNOFF_R13_STEPS := $(SIGNOFF_R13_BUILDS) $(SIGNOFF_R13_PART_RUNS) $(SIGNOFF_R13_TOP_RUNS) $(SIGNOFF_R13_CHECKS) \
 	$(SIGNOFF_R13_LAST)
+
+# make signoff: release 1.4, the top of both grades laid out again from revision 2 with
+# the descriptor taken at acceptance, over the partitions of release 1.2's ECO (1.0 GHz)
+# and of release 1.3 (1.1 GHz), in the same lanes. The 1.2 base is built first, since
+# both tops' frozen checks read its DEF and the ECO partition starts from it. Each top
+# run waits for the partition run of its own grade.
+SIGNOFF_R14_BUILDS := kit-update netlist-check netlist-check-bad r12-layout eco12-part-gds eco12-part-views \
+	r13-part r14-synth r14-layout
+SIGNOFF_R14_PART_RUNS := signoff-shs_part_r12_eco signoff-shs_part_1100
+SIGNOFF_R14_TOP_RUNS := signoff-shs_top_r14 signoff-shs_top_r14_1100
+SIGNOFF_R14_CHECKS := r14-fourstate r14-assertion-bad r14-descriptor-bad r14-flat-timing r14-1100-flat-timing \
+	r14-check-scan-top r14-1100-check-scan-top eco12-check-scan-part r13-check-scan-part \
+	r14-cell-reports r14-1100-cell-reports r14-cell-classes r14-1100-cell-classes cell-classes-bad \
+	r14-pin-order-check r14-1100-pin-order-check r13-pin-order-check-bad r13-part-check-routed \
+	eco12-equivalence r13-equivalence handoff-r14 handoff-r14-1100
+SIGNOFF_R14_LAST := r14-ir-split r14-1100-ir-split
+SIGNOFF_R14_STEPS := $(SIGNOFF_R14_BUILDS) $(SIGNOFF_R14_PART_RUNS) $(SIGNOFF_R14_TOP_RUNS) $(SIGNOFF_R14_CHECKS) \
+	$(SIGNOFF_R14_LAST)
 
 # The folder of the step logs and statuses; a release run beside another in the same
 # tree takes its own
@@ -257,7 +282,7 @@ define signoff_verdict
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff-1.0:
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_BUILDS))
@@ -288,7 +313,7 @@ signoff-1.2:
 	@$(call signoff_lane,$(SIGNOFF_R12_LAST))
 	$(call signoff_verdict,$(SIGNOFF_R12_STEPS))
 
-signoff:
+signoff-1.3:
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(call signoff_lane,$(SIGNOFF_R13_BUILDS))
 	@( $(call signoff_lane,$(SIGNOFF_R13_PART_RUNS)) ) & \
@@ -296,6 +321,16 @@ signoff:
 	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R13_CHECKS)) ) & wait
 	@$(call signoff_lane,$(SIGNOFF_R13_LAST))
 	$(call signoff_verdict,$(SIGNOFF_R13_STEPS))
+
+signoff:
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
+	@$(call signoff_lane,$(SIGNOFF_R14_BUILDS))
+	@( $(call signoff_lane,$(SIGNOFF_R14_PART_RUNS)) ) & \
+	  ( $(call signoff_wait,signoff-shs_part_r12_eco); $(call signoff_lane,signoff-shs_top_r14); \
+	    $(call signoff_wait,signoff-shs_part_1100); $(call signoff_lane,signoff-shs_top_r14_1100) ) & \
+	  ( sleep 60; $(call signoff_lane,$(SIGNOFF_R14_CHECKS)) ) & wait
+	@$(call signoff_lane,$(SIGNOFF_R14_LAST))
+	$(call signoff_verdict,$(SIGNOFF_R14_STEPS))
 
 # The synthesized netlists of both revisions, which releases 1.0 to 1.2 are built from,
 # against their recorded checksums; and the bad input, one checksum changed
@@ -335,6 +370,7 @@ PART_CHECK_TARGET ?= r13-part-check
 CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
+	rtl-r14,bench-shs_top_r14,r14-fourstate,r14-assertion-bad,r14-descriptor-bad \
 	kit-update,r13-synth,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),ci-r13-equivalence,ci-r13-early,ci-r13-check-scan-part,ci-r13-check-scan-bad,r13-spare-check-bad \
 	synth-top,early-shs_top,model-tests,cell-report-bad,cell-classes-bad,slack-correlation-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
 	@kit-update,kit-check,kit-check-bad

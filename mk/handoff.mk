@@ -1,5 +1,6 @@
-# Hand-off views of the frozen and ECO databases of both levels, of releases 1.1 and 1.2
-# and of the 1.1 GHz grade (release 1.3), with their pin order and port budgets
+# Hand-off views of the frozen and ECO databases of both levels, of releases 1.1 and 1.2,
+# of the 1.1 GHz grade (release 1.3) and of release 1.4 at both grades, with their pin
+# order and port budgets
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SETS ?= frozen/shs_part frozen/shs_top eco/shs_part eco/shs_top
@@ -27,14 +28,20 @@ HANDOFF_BUILD_r12eco_shs_top ?= $(BUILD)/shs_top_r12_eco
 HANDOFF_KIT_r13 ?= $(HANDOFF_KIT_eco)
 HANDOFF_BUILD_r13_shs_part ?= $(BUILD)/shs_part_1100
 HANDOFF_BUILD_r13_shs_top ?= $(BUILD)/shs_top_1100
-HANDOFF_CONFIGS := frozen eco r11 r12 r12eco r13
+HANDOFF_KIT_r14 ?= $(HANDOFF_KIT_eco)
+HANDOFF_BUILD_r14_shs_part ?= $(BUILD)/shs_part_r12_eco
+HANDOFF_BUILD_r14_shs_top ?= $(BUILD)/shs_top_r14
+HANDOFF_KIT_r14g ?= $(HANDOFF_KIT_eco)
+HANDOFF_BUILD_r14g_shs_part ?= $(BUILD)/shs_part_1100
+HANDOFF_BUILD_r14g_shs_top ?= $(BUILD)/shs_top_r14_1100
+HANDOFF_CONFIGS := frozen eco r11 r12 r12eco r13 r14 r14g
 
 # Settings and constraints of each configuration
-handoff_release = $(if $(filter r12eco,$(1)),r12,$(if $(filter r13,$(1)),1100,$(1)))
-handoff_part_settings = flow/part/$(if $(filter r11 r12 r12eco r13,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
-handoff_top_settings = flow/top/$(if $(filter r11 r12 r12eco r13,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
-handoff_part_sdc = constraints/$(if $(filter r13,$(1)),shs_part_1100.sdc,$(if $(filter r11 r12 r12eco,$(1)),shs_part_r11.sdc,shs_part.sdc))
-handoff_top_sdc = constraints/$(if $(filter r13,$(1)),shs_top_1100.sdc,shs_top.sdc)
+handoff_release = $(if $(filter r12eco r14,$(1)),r12,$(if $(filter r13 r14g,$(1)),1100,$(1)))
+handoff_part_settings = flow/part/$(if $(filter r11 r12 r12eco r13 r14 r14g,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_top_settings = flow/top/$(if $(filter r11 r12 r12eco r13 r14 r14g,$(1)),settings_$(call handoff_release,$(1)).tcl,settings.tcl)
+handoff_part_sdc = constraints/$(if $(filter r13 r14g,$(1)),shs_part_1100.sdc,$(if $(filter r11 r12 r12eco r14,$(1)),shs_part_r11.sdc,shs_part.sdc))
+handoff_top_sdc = constraints/$(if $(filter r13 r14g,$(1)),shs_top_1100.sdc,shs_top.sdc)
 
 handoff_final = $(HANDOFF_BUILD_$(1)_$(2))/final
 # The corner's own SPEF where the database has one, else its only one
@@ -55,7 +62,7 @@ HANDOFF_DATABASE_shs_top = $(foreach ext,odb def v gds,$(call handoff_final,$(1)
 HANDOFF_KIT_FILES = $(HANDOFF_KIT_$(1))/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(HANDOFF_KIT_$(1))/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeram7_64x28,$(HANDOFF_KIT_$(1))/lef/$(macro).lef $(HANDOFF_KIT_$(1))/lib/NLDM/$(macro).lib) \
-	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12 r12eco r13,$(1)),$(KIT_STAMP))
+	$(call handoff_kit_libs,$(1)) $(if $(filter eco r11 r12 r12eco r13 r14 r14g,$(1)),$(KIT_STAMP))
 HANDOFF_SCRIPTS_shs_part := flow/part/setup.tcl flow/part/settings.tcl flow/part/settings_r11.tcl flow/part/settings_r12.tcl \
 	constraints/shs_part.sdc constraints/shs_part_r11.sdc
 HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl flow/top/settings_r11.tcl flow/top/settings_r12.tcl \
@@ -63,6 +70,8 @@ HANDOFF_SCRIPTS_shs_top := flow/top/common.tcl flow/top/settings.tcl flow/top/se
 # The grade's own settings and constraints, signed by its hand-off alone
 HANDOFF_SCRIPTS_r13_shs_part := flow/part/settings_1100.tcl constraints/shs_part_1100.sdc
 HANDOFF_SCRIPTS_r13_shs_top := flow/top/settings_1100.tcl constraints/shs_top_1100.sdc
+HANDOFF_SCRIPTS_r14g_shs_part := $(HANDOFF_SCRIPTS_r13_shs_part)
+HANDOFF_SCRIPTS_r14g_shs_top := $(HANDOFF_SCRIPTS_r13_shs_top)
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_sdc.tcl scripts/handoff_views.tcl /opt/signoff/sdc.tcl mk/handoff.mk
 
 # $(call handoff_inputs,SIGNATURE,FILES,SETTINGS): a content signature like the project's
@@ -168,12 +177,14 @@ $(foreach config,$(HANDOFF_CONFIGS),$(foreach level,shs_part shs_top,$(eval $(ca
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_part_copies,$(config))))
 $(foreach config,$(HANDOFF_CONFIGS),$(eval $(call handoff_top_views,$(config))))
 
-.PHONY: handoff handoff-r11 handoff-r12 handoff-r12-eco handoff-r13
+.PHONY: handoff handoff-r11 handoff-r12 handoff-r12-eco handoff-r13 handoff-r14 handoff-r14-1100
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/manifest.txt)
 handoff-r11: $(HANDOFF)/r11/shs_part/manifest.txt $(HANDOFF)/r11/shs_top/manifest.txt
 handoff-r12: $(HANDOFF)/r12/shs_part/manifest.txt $(HANDOFF)/r12/shs_top/manifest.txt
 handoff-r12-eco: $(HANDOFF)/r12eco/shs_part/manifest.txt $(HANDOFF)/r12eco/shs_top/manifest.txt
 handoff-r13: $(HANDOFF)/r13/shs_part/manifest.txt $(HANDOFF)/r13/shs_top/manifest.txt
+handoff-r14: $(HANDOFF)/r14/shs_part/manifest.txt $(HANDOFF)/r14/shs_top/manifest.txt
+handoff-r14-1100: $(HANDOFF)/r14g/shs_part/manifest.txt $(HANDOFF)/r14g/shs_top/manifest.txt
 
 # Pin order tables and port budgets in doc/pins, from the frozen databases
 PIN_DOCS := doc/pins
