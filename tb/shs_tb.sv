@@ -70,6 +70,7 @@ module shs_tb;
   localparam int ACT_RANK_CHECK = 24;
   localparam int ACT_CHECK_L1 = 25;
   localparam int ACT_SET_DESC_BLOCKED = 26;
+  localparam int ACT_DISABLE_BLOCKED = 27;
 
   // South port modes
   localparam int SOUTH_READY = 0;
@@ -388,6 +389,7 @@ module shs_tb;
   longint miss_added_worst = -1;
   longint probe_added = 0;
   longint blocked_until = 0;
+  logic [7:0] last_accepted_tag = '0;
   int     rank_next = 0;
   logic   ready_forbidden = 1'b0;
 
@@ -636,6 +638,7 @@ module shs_tb;
     out_cycle[tag] = cycle;
     out_time[tag] = $realtime;
     out_sequence[tag] = accepted_total;
+    last_accepted_tag = tag;
     order_tag[part][order_tail[part] % 256] = tag;
     order_tail[part]++;
     outstanding++;
@@ -1147,6 +1150,47 @@ module shs_tb;
       fail("a quad was accepted during the descriptor write, so none waited at the west port through it");
   endtask
 
+  // The quad in the west register and every quad ahead of it were accepted before enable was
+  // cleared, so they must complete while enable is 0. The quad presented behind them must wait
+  // for enable to return, even once the west register has emptied.
+  task automatic disable_blocked(input int cycles, input int disabled_cycles);
+    logic blocked;
+    realtime since;
+    realtime write_start;
+    realtime waiting_done;
+    longint accepted;
+    logic [7:0] waiting_tag;
+    wait_west_blocked(cycles, blocked, since);
+    if (!blocked) begin
+      fail($sformatf("west port never held a quad back for %0d cycles, so CONTROL.enable was not cleared", cycles));
+      return;
+    end
+    accepted = accepted_total;
+    waiting_tag = last_accepted_tag;
+    write_start = $realtime;
+    reg_write(REG_CONTROL, 32'h0);
+    if (accepted_total != accepted)
+      fail("a quad was accepted during the write that cleared CONTROL.enable, so none waited at the west port through it");
+
+    // Drain with enable at 0
+    blocked_until = cycle + longint'(disabled_cycles);
+    waiting_done = NO_TIME;
+    while (cycle < blocked_until) begin
+      @(posedge sclk);
+      if (!out_valid[waiting_tag] && waiting_done == NO_TIME)
+        waiting_done = $realtime;
+    end
+    $display("CONTROL.enable cleared from %0.3f to %0.3f ns, tag %02x waiting at the west port since %0.3f ns returned at %0.3f ns, enable set again from %0.3f ns",
+             write_start, data_phase_end, waiting_tag, since, waiting_done, $realtime);
+    if (out_valid[waiting_tag])
+      fail($sformatf("tag %02x, which waited at the west port when CONTROL.enable was cleared, had not returned after %0d cycles with enable at 0",
+                     waiting_tag, disabled_cycles));
+    if (outstanding != 0)
+      fail($sformatf("%0d quads accepted before CONTROL.enable was cleared had not returned after %0d cycles with enable at 0",
+                     outstanding, disabled_cycles));
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
   // Descriptors as the run last set them, then enable
   task automatic configure();
     for (int surface = 0; surface < 4; surface++)
@@ -1254,6 +1298,15 @@ module shs_tb;
         fork
           begin
             write_descriptor_blocked(a, b, c);
+            async_busy = 1'b0;
+          end
+        join_none
+      end
+      ACT_DISABLE_BLOCKED: begin
+        async_busy = 1'b1;
+        fork
+          begin
+            disable_blocked(c, a);
             async_busy = 1'b0;
           end
         join_none

@@ -59,6 +59,7 @@ ACT_RANK_START = 23
 ACT_RANK_CHECK = 24
 ACT_CHECK_L1 = 25
 ACT_SET_DESC_BLOCKED = 26
+ACT_DISABLE_BLOCKED = 27
 
 # L1 modes
 L1_RANDOM = 0
@@ -1423,7 +1424,11 @@ def run_descriptor_wait(case):
     """With the south port stalled, a quad waits in the west register for a dispatch credit while
     META_BASE of its surface is written. It was accepted long before the write, so it keeps the
     old descriptor, and the quads accepted after the write take the new one. The two bases hold
-    clear tiles at depths 0 and 0xFFFFFF00, so LESS against 0x100 gives 0 or 65,535."""
+    clear tiles at depths 0 and 0xFFFFFF00, so LESS against 0x100 gives 0 or 65,535.
+
+    Then CONTROL.enable is cleared while a quad waits in the west register in the same way. The
+    stall ends while enable is 0, so that quad and those ahead of it complete with the next quad
+    still refused, and enable is set again once they have drained."""
     case.mark(ACT_INVALIDATE)
     case.mark(ACT_L2_MODE, 4, 12, 100)
     start = case.desc(0)
@@ -1454,6 +1459,17 @@ def run_descriptor_wait(case):
         case.join()
         case.mark(ACT_WAIT_IDLE)
         case.set_descriptor(0, old_index)
+
+    # Enable cleared 40 cycles after the west port closes, about 120 before the stall ends, and
+    # set again 400 cycles after its write. A D24 surface keeps both revisions' expectations alike.
+    tile = case.new_tile(2, m.MODE_TWO_PLANE, partition=2)
+    warm(case, 2, tile)
+    case.mark(ACT_WAIT_IDLE)
+    case.mark(ACT_SOUTH_MODE, SOUTH_STALL, c=200)
+    case.mark(ACT_DISABLE_BLOCKED, 400, c=40)
+    stream(case, [(2, tile)], 40)
+    case.join()
+    case.mark(ACT_WAIT_IDLE)
 
 
 RUNS = {
