@@ -162,3 +162,10 @@ r14-descriptor-bad: $(R2_COPY)/applied
 	  failures=$$(grep -c '^BENCH FAIL: tag .* before the address phase of the descriptor write .* must use the old descriptor' $$log); \
 	  $(call check_verdict,r14-descriptor-bad,[ "$$(cat $(R14_DESCRIPTOR_BAD)/status)" != 0 ] && [ $$failures -eq 4 ],\
 	    revision 2 returned the new descriptor for $$failures quads that waited at the west port in $$log)
+
+# Small copies of the tops' pictures for the documents
+r14-pictures:
+	@for file in $(R14_TOP_BUILD)/shs_top_route.png $(R14G_TOP_BUILD)/shs_top_route.png; do \
+	  test -s $$file || { echo "r14-pictures: $$file is missing; make r14-layout draws it"; exit 1; }; done
+	convert $(R14_TOP_BUILD)/shs_top_route.png -resize 640x doc/images/shs_top_r14.png
+	convert $(R14G_TOP_BUILD)/shs_top_route.png -resize 640x doc/images/shs_top_r14_1100.png
