@@ -800,3 +800,81 @@ release's record (H1 to H6, J1 to J3, W36 on).
      - ``make layout-sums-check`` and ``make layout-sums-check-bad``
      - open: the rule stays date-based; the check passes on the working tree and
        its bad input fails.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the dispatcher (plan, section Release 1.4: the descriptor taken at
+acceptance). Row D1 is the fault it mends and row D2 the assertion it restores. The
+change was then reviewed as the earlier plans were: one reviewer who had no part in it
+read the requirements, the plan's section and the sections of the specification that
+the change touches, and worked cases through the patched RTL with simulations of its
+own. It showed no fault in the design and one gap in the bench, row D3. The cases that
+held are listed below the table. The runs are in the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 16 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - South port stalled, partition p's credits run out and the last accepted quad
+       waits in the west port register. A ``META_BASE`` write 70 cycles later reaches
+       it: on clear tiles at depth 0 (old base) and 0xFFFFFF00 (new base), LESS with
+       reference 0x100 returns 0xFFFF instead of 0. The copy beside the west register
+       was loaded at every edge, and a dispatch held one cycle after a descriptor
+       write so that it left with the new value.
+     - high
+     - The copy is loaded only at the accepting edge, from the descriptor that
+       ``qreq_surface`` selects, and held while the quad waits; the hold after a
+       write and its register are removed (``eco/r14/dispatch_descriptor.patch``).
+     - the bench's ``descriptor_wait`` (after ``meet`` in both release 1.4 designs),
+       which holds every quad to the port rule by time; ``make r14-descriptor-bad``
+     - closed: revision 2 fails on exactly the four waiting quads (B3), the release's
+       RTL passes (B4) and the release's whole runs pass the bench.
+   * - D2
+     - The miss port's free-entry assertion had been removed for a gate-level start
+       state that the bench's hold-off now covers, and was never put back. With both
+       banks needing an entry and one free, both would take it and one partition's
+       query would be lost, so that partition would wait forever, and no check of
+       the RTL would name the cause.
+     - medium
+     - Restored as a concurrent assertion, held off while the top's reset is low or
+       unknown and by the bench until the first reset has reached the partitions
+       (``eco/r14/miss_port_assertion.patch``).
+     - every RTL run of the release's bench; ``make r14-assertion-bad`` (two of the
+       four entries never free, the ``stall`` run must stop on it)
+     - closed: the bad input stops on the assertion; no run of the release fires it.
+   * - D3
+     - No bench run cleared ``CONTROL.enable`` while a quad waited in the west port
+       register for a credit, a case that the mend touches (the hold that it removes
+       sat in the same dispatch condition).
+     - low
+     - ``descriptor_wait`` gains steps that clear enable once the west port has
+       refused a quad for 40 cycles, check that nothing is accepted and
+       ``qreq_ready`` stays low, that the waiting quad returns, and that the refused
+       one completes once enable is set again.
+     - ``descriptor_wait``; two dispatcher mutants, each caught only by these steps
+     - closed: the steps pass on the release's RTL and on revision 2, and each
+       mutant fails them (B5).
+
+The cases that held in the review: a write landing at the same edge as an acceptance
+(the quad takes the old value, which the rule allows); a quad accepted after the write
+(new value); every dispatch of every bench run carrying the descriptor that stood at
+its accepting edge (about 17,000 dispatches compared); the copy and the west register
+loading on the same enable, so a copy never pairs with another quad; the ``sclk``
+reset alone with a quad waiting (the quad is dropped, the next quad takes the new
+descriptor with no unknown value); the ``hclk`` reset alone; the removal of the hold
+(nothing else read it; latencies 13 and 6 cycles and 1,000 quads per 1,000 cycles
+unchanged); the three flops and one clock gate of the plan; the four-state check on
+the copy (the copy is unknown only until the first acceptance and reaches no output);
+the copy's clock gate in scan (its test enable is ``scan_en``, and the copy's flops
+are on the chains); and the assertion's condition, which no legal input made fire
+(invalidates, fills for entries outstanding at an invalidate, drops, and release and
+allocation at one edge). Not reviewed: routed timing and hold of the copy's gate
+enable, gate-level simulation and equivalence, which the whole sign-off runs cover.
