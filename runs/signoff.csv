@@ -187,3 +187,35 @@ shs_top_r12_eco,setup_slack_ns,0.038043
 shs_top_r12_eco,synth_cells,18694
 shs_top_r12_eco,timed_endpoints,41354
 shs_top_r12_eco,wire_length_um,1.13747e+06
+shs_top_r14,bench_hit_latency_cycles,13
+shs_top_r14,bench_miss_added_cycles,6
+shs_top_r14,bench_quads_per_1000_cycles,1000
+shs_top_r14,cell_area_um2,5586.69
+shs_top_r14,core_area_um2,169289
+shs_top_r14,die_area_um2,169289
+shs_top_r14,excepted_endpoints,918
+shs_top_r14,exceptions,7
+shs_top_r14,hold_slack_ns,0.0129
+shs_top_r14,max_delays_ns,1
+shs_top_r14,period_ns,1
+shs_top_r14,power_mw,108.248
+shs_top_r14,setup_slack_ns,0.027358
+shs_top_r14,synth_cells,18626
+shs_top_r14,timed_endpoints,41344
+shs_top_r14,wire_length_um,1.17135e+06
+shs_top_r14_1100,bench_hit_latency_cycles,13
+shs_top_r14_1100,bench_miss_added_cycles,6
+shs_top_r14_1100,bench_quads_per_1000_cycles,1000
+shs_top_r14_1100,cell_area_um2,5721.82
+shs_top_r14_1100,core_area_um2,169289
+shs_top_r14_1100,die_area_um2,169289
+shs_top_r14_1100,excepted_endpoints,918
+shs_top_r14_1100,exceptions,7
+shs_top_r14_1100,hold_slack_ns,0.009712
+shs_top_r14_1100,max_delays_ns,0.909
+shs_top_r14_1100,period_ns,0.909
+shs_top_r14_1100,power_mw,114.966
+shs_top_r14_1100,setup_slack_ns,0.001572
+shs_top_r14_1100,synth_cells,18883
+shs_top_r14_1100,timed_endpoints,41344
+shs_top_r14_1100,wire_length_um,1.15024e+06
