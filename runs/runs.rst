@@ -39,6 +39,8 @@ H4     part     2b955e8   GDS, 1.3        +33.8       0         +18.0 FF   --   
 H5     top      2b955e8   GDS, 1.3        -19.9       -19.9     +10.7 FF   --                  0      routed repair to 25 ps
 H6     top      872ebeb   GDS, 1.3        +15.2       0         +11.1 FF   --                  0      box 489.078 x 346.14 um
 H7     part     2d0ac03   what-if, 1.3    --          --        -4.4 FF    --                  --     hold at 12 ps: 955 cells
+H8     top      0786f34   GDS, 1.4        +17.0       0         +12.9 FF   76 tracks           0      1.0 GHz, 1.2's settings
+H9     top      0786f34   GDS, 1.4        +0.6        0         +9.0 FF    106 tracks          0      1.1 GHz, 1.3's settings
 J2     part     2b955e8   trial ECO       -11.0       -11.0     +12.9 FF   --                  --     reserve 70 ps, revision 1
 J3     part     2b955e8   trial ECO       +36.5       0         +14.2 FF   --                  --     reserve 140 ps, revision 1
 =====  =======  ========  ==============  ==========  ========  =========  ==================  =====  ==========================
@@ -56,7 +58,9 @@ the trials of its ECO reserve (revision 2 made metal-only on the grade's layout 
 revision 1); their figures are the layout's own final timing at SS with the grade's
 layout constraints (the J rows with its sign-off constraints), as the release record
 of 1.3 gives them. H7 is no layout: it repeats the routed ECO's hold repair of H4 at 12
-and 18 ps and writes only reports (``make r13-hold-whatif``; 1,318 cells at 18 ps).
+and 18 ps and writes only reports (``make r13-hold-whatif``; 1,318 cells at 18 ps). H8 and H9
+are the tops of release 1.4, laid out again from the patched copy at 1.0 GHz and at
+909 ps over the unchanged partitions, with the layout's own final figures.
 
 Records
 -------
@@ -81,3 +85,4 @@ Records
 * `Revision 2 in the RTL, the model and the bench <revision2.rst>`_ (runs N1 to N8)
 * `Release 1.2 <release12.rst>`_ (runs X1 to X6, W27 to W35)
 * `Release 1.3, the 1.1 GHz grade <release13.rst>`_ (runs H1 to H6, J1 to J3, W36 on)
+* `Release 1.4, the descriptor taken at acceptance <release14.rst>`_ (runs B3 to B5, H8, H9, W51 to W55, C8)

@@ -6,19 +6,111 @@ compressed: each request is a 2x2 quad, and each pixel's four taps are evaluated
 from the tile's depth planes (or read raw), compared against the pixel's reference
 with one of eight functions and weighted bilinearly into a 16-bit result. The block
 is one top, `shs_top`, with four identical hardened partitions, `shs_part`, on ASAP7
-at 1.0 GHz, and from release 1.3 also as a 1.1 GHz grade. The top holds the quad dispatcher, a two-bank two-way metadata cache in
-eight SRAMs, the L2 miss port, the L1 raw-depth port, the result collector and the
+at 1.0 GHz, and from release 1.3 also as a 1.1 GHz grade. The top holds the quad
+dispatcher, a two-bank two-way metadata cache in eight SRAMs, the L2 miss port, the L1 raw-depth port, the result collector and the
 AHB-Lite registers. Each partition holds a metadata L0, plane evaluation, raw
 staging in two SRAMs, 16 compare lanes and the PCF weighting.
 
-![Routed top of release 1.1: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_r11_routed.png)
+![Routed top of release 1.4 at 1.0 GHz: P0 above the band, P1 to P3 below it, the eight metadata SRAMs under the notch](doc/images/shs_top_r14.png)
 
-The picture is the routed top of release 1.1 (run G7), with the partitions as
-abstracts and the L1 tag array's notch in the northeast. The routed partition of 1.1
-is in `doc/images/shs_part_r11_routed.png`, and the routed top of release 1.0 after
-its ECO in `doc/images/shs_top_eco_routed.png`.
+The picture is the routed top of release 1.4 at 1.0 GHz (run H8), with the partitions
+as abstracts and the L1 tag array's notch in the northeast. The routed top of the same
+release at 1.1 GHz is in `doc/images/shs_top_r14_1100.png`, the routed partition of 1.1
+in `doc/images/shs_part_r11_routed.png`, and the routed top of release 1.0 after its
+ECO in `doc/images/shs_top_eco_routed.png`.
 
 ## Status
+
+### Release 1.4: the descriptor taken at acceptance
+
+Release 1.4 mends the dispatcher at both grades. Up to release 1.3 a quad that waited in
+the west port register for a dispatch credit took a descriptor written after it had
+been accepted; from 1.4 the top copies a quad's descriptor when it accepts the quad
+(plan, section Release 1.4; design review rows D1 to D3). The same release restores
+the miss port's free-entry assertion. Both are patches on the copy of the frozen RTL
+after revision 2's (`eco/r14/`, copy `build/rtl_r14`). The partitions do not change:
+the 1.0 GHz part keeps release 1.2's ECO partition (`shs_part_r12_eco`) and the 1.1 GHz
+grade release 1.3's (`shs_part_1100`). The top is laid out again at each grade with
+its grade's earlier settings, spare pool, outline, pin order and pin layers (`make
+r14-layout`, builds `build/shs_top_r14` and `build/shs_top_r14_1100`; configurations
+`shs_top_r14` and `shs_top_r14_1100`, with the locked limits of their grade). The
+record is `runs/release14.rst`.
+
+Status at the time of writing (design, bench and flow files of commit 755ee97, runs
+named):
+
+* **Both tops signed off** with `--record`: `shs_top_r14` in W53 and
+  `shs_top_r14_1100` in W54, each SIGNOFF PASS with 29 checks, among them `frozen`
+  against the 1.2 base (ports, pins, pin order, outline), `equiv`, `rtl` against the
+  patched copy, the bench and gate simulation with the new run, `drc`, `lvs`, `power`
+  and `ir`. They ran in a clone of commit 0786f34 that shared the working tree's build
+  folder, so that bench edits in the working tree could not reach them; the bench then
+  gained the steps of row D3 (commit 755ee97).
+  The release run in a fresh clone, `make signoff SIGNOFF_RUN_FLAGS=--release` (W55),
+  had not finished at the time of writing.
+* **Partitions:** `shs_part_r12_eco` (W51) and `shs_part_1100` (W52) ran again whole,
+  SIGNOFF PASS, with the figures of their earlier runs (14.595 and 15.331 mW).
+* **The fault and its test.** The bench's run `descriptor_wait` (after `meet` in both
+  designs of the release) stalls the south port until the last accepted quad waits at
+  the west port, rewrites its surface's `META_BASE` and holds every quad to the port
+  rule by time. Revision 2's RTL fails it on exactly the four waiting quads (returned
+  0xFFFF, expected 0; run B3, `make r14-descriptor-bad`), and the release's RTL passes
+  (B4, and the bench of W53 and W54). The same run clears `CONTROL.enable` while a quad
+  waits (row D3).
+* **The assertion** is live in every RTL run of the release, under the bench's
+  hold-off, and fires on its bad input (two miss entries never free, `make
+  r14-assertion-bad`). No run of the release fires it.
+* **Own checks** pass on both tops: flat timing with the four partitions in both
+  modes (`make r14-flat-timing`, `make r14-1100-flat-timing`), the IR split per rail
+  (`make r14-ir-split`, `make r14-1100-ir-split`), scan shift through the twelve
+  chains, the four-state check on the patched copy, the pin order, the cell reports
+  and classes, and the hand-off views (`make handoff-r14`, `make handoff-r14-1100`).
+* **Thin setup margin at 1.1 GHz.** W54 reads +1.6 ps at SS, from `l2_fill_valid` to
+  the miss port's tail register, through hold cells that the routed hold repair put on
+  the input (release 1.3's top read +17.7 ps). It passes and was left as it is.
+* **Superseded tops.** The top of release 1.2's ECO and the top of release 1.3 keep
+  the fault; they are not made again. Release 1.2's metal-only ECO of the top
+  (`eco/r12/`, `make eco12-layout`), which release 1.4 no longer needs, stays in the
+  tree outside `make signoff` and CI. It last ran whole in W50, `make signoff-1.2` on
+  the design, bench and flow files of commit 30d4d5a.
+
+| Figure | Limit or target | 1.0 GHz: 1.2 ECO top (W33) | 1.0 GHz: 1.4 top (W53) | 1.1 GHz: 1.3 top (W44) | 1.1 GHz: 1.4 top (W54) |
+|---|---|---|---|---|---|
+| Clock period of `sclk` | -- | 1,000 ps | 1,000 ps | 909 ps | 909 ps |
+| Setup at SS with 5% OCV, top | no negative slack | +38.0 ps | +27.4 ps | +17.7 ps | +1.6 ps |
+| Hold at SS and FF, top | no negative slack | +11.2 ps | +12.9 ps | +11.0 ps | +9.7 ps |
+| Flat timing, `func` (setup SS / hold FF) | no negative slack | +24.1 / +8.2 ps | +18.6 / +8.2 ps | +21.1 / +10.7 ps | +3.3 / +6.3 ps |
+| Power at TT on the workload, top with partitions | -- | 108.44 mW | 108.25 mW | 115.46 mW | 114.97 mW |
+| Static IR drop on VDD / VSS, top | 2% (1.0 GHz), 2.25% (1.1 GHz) | 1.90% / -- | 1.896 / 1.599% | 2.030 / 1.712% | 2.029 / 1.711% |
+| Static IR drop, sum with the partition, VDD / VSS | 3% | 2.11% / -- | 2.106 / 1.885% | 2.502 / 2.193% | 2.501 / 2.192% |
+| Synthesized cells, top | -- | 18,694 | 18,626 | 18,788 | 18,883 |
+| Standard cells, routed top | -- | 40,651 | 37,556 | 36,855 | 38,416 |
+| Hold cells, top | -- | 4,745 | 4,781 | 4,429 | 4,503 |
+| Cell area, top | -- | 5,854.5 um2 | 5,586.7 um2 | 5,610.3 um2 | 5,721.8 um2 |
+| SLVT share, top | at most 35% | 6.2% | 8.5% | 16.2% | 12.0% |
+| Largest port register offset from the mean on `sclk` (sign-off) | 5% of the period | -- | 17.3 ps | -- | 12.1 ps |
+| Mutants caught, top (all; control) | 85% of 30; 70% of 20 | 28/30; 19/20 | 28/30; 19/20 | 28/30; 19/20 | 28/30; 19/20 |
+| Hit / miss latency, throughput | 14 / 8 cycles, 980 quads | 13 / 6, 1,000 | 13 / 6, 1,000 | 13 / 6, 1,000 | 13 / 6, 1,000 |
+| Outline, top box | no growth | 169,289 um2 | the same (frozen check) | the same | the same (frozen check) |
+| Scan chains, top | 12, within 10% | 614 or 615 | 614 or 615 | 614 or 615 | 614 or 615 |
+| Descriptor written while a quad waits (run `descriptor_wait`) | old value | new value (fault) | old value | new value (fault) | old value |
+
+The partitions' runs of this release, W51 (`shs_part_r12_eco`) and W52
+(`shs_part_1100`), are SIGNOFF PASS with the figures of W31 and W43. The figures of
+the 1.2 ECO and 1.3 tops are those of their own runs.
+
+What is open in 1.4:
+
+* The setup margin of the 1.1 GHz top is +1.6 ps (W54), on an input path of the
+  notch's L2 port that the routed hold repair lengthened.
+* The bench's `descriptor_wait` covers one wait length, one surface and one partition
+  for the enable steps, and its south-port stall is a fixed 250 cycles; the run fails
+  loudly if the fill depth ever changes enough to break its timing.
+* The band overflow of row R2 (76 and 106 tracks at global route, detailed routing
+  clean), the top's sampled DRC windows (343 of 1,715 in each run), the typical-only
+  SRAM views and the three surviving top mutants stay as before.
+* The GDS stream rules still rerun by date (row G13), and `runs/layouts.sha256` does
+  not yet hold the two new tops.
 
 ### Release 1.3: the 1.1 GHz grade
 
@@ -40,7 +132,8 @@ Status at the time of writing (layouts of commit 872ebeb, design, bench and flow
 of commit 30d4d5a, runs named):
 
 * **Both levels signed off.** In a fresh clone of commit 30d4d5a with an empty HOME,
-  `make signoff SIGNOFF_RUN_FLAGS=--release` (run W46, 97 minutes) ended `signoff: 24
+  `make signoff SIGNOFF_RUN_FLAGS=--release` (run W46, 97 minutes; now `make
+  signoff-1.3`) ended `signoff: 24
   steps, 0 failed`: the release runs of `shs_part_1100` (29 checks) and `shs_top_1100`
   (30 checks) are both SIGNOFF PASS, every own check passed, the IR split among them,
   and the 1.2 base and the grade were rebuilt byte for byte (28 files compared with
@@ -113,6 +206,10 @@ sign-off figures as release runs in a fresh clone.
 
 What is open in 1.3:
 
+* The top still has the dispatcher fault that release 1.4 mends: a quad that waits in
+  the west port register for a dispatch credit takes a descriptor written after it was
+  accepted, so it can be filtered against the new surface. This release is not made
+  again with the mend.
 * The top's ECO of revision 2 was not tried on the grade (the trials are of the
   partition); the top keeps no reserve.
 * The GDS stream rules of both levels rerun by date, not by content (row G13); the
@@ -191,6 +288,10 @@ step of 35, `r12-pin-order-check-bad`, which had no rule; commit b470a69 adds it
 
 What is open in 1.2:
 
+* The top still has the dispatcher fault that release 1.4 mends: a quad that waits in
+  the west port register for a dispatch credit takes a descriptor written after it was
+  accepted, so it can be filtered against the new surface. This release is not made
+  again with the mend.
 * The partition's power at TT rose to 14.59 mW (14.13 mW in 1.1) with the spares, the
   hold cells that the spares' longer wires took (1,219 against 923) and the stronger
   slew repair. The spares' own leakage is 0.16 uW.
@@ -264,6 +365,10 @@ tree's buffers) brought it from 14.34 to 14.13 mW; the record gives them.
 
 What is open in 1.1:
 
+* The top still has the dispatcher fault that release 1.4 mends: a quad that waits in
+  the west port register for a dispatch credit takes a descriptor written after it was
+  accepted, so it can be filtered against the new surface. This release is not made
+  again with the mend.
 * The partition's power at TT, 14.13 mW against 13.94 mW in 1.0 (see above).
 * The band overflow of the design review's row R2: 98 tracks at global route (G7),
   with detailed routing clean. It stands in `signoff/pending` as `band_overflow`.
@@ -308,6 +413,10 @@ failed two steps on the recipe's lane order, fixed in commit ba5f8d9 (see the re
 
 What is still open:
 
+* The top still has the dispatcher fault that release 1.4 mends: a quad that waits in
+  the west port register for a dispatch credit takes a descriptor written after it was
+  accepted, so it can be filtered against the new surface. This release is not made
+  again with the mend.
 * The band overflow of the design review's row R2: 160 tracks at global route of the
   final layout (best 33, placed, run T10), with detailed routing clean. It stands in
   `signoff/pending` as `band_overflow`.
@@ -352,7 +461,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs, in chains side by side: the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels; synthesis of both levels; the
+coverage and mutant checks at both levels; the lock, design and bench checks of
+release 1.4's top at 1.0 GHz, on the patched copy, with the four-state check of that
+copy and the bad inputs of the miss port's assertion and of the run
+`descriptor_wait`; synthesis of both levels; the
 kit update and then the partition's flow of release 1.3, the 1.1 GHz grade, through
 detailed placement on the updated kit, with its spare cells, their check and the
 floorplan check; an equivalence proof of that placed, scan-stitched netlist against
@@ -372,7 +484,8 @@ run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.3, the 1.1 GHz grade, about 100 minutes: both levels, the reserve trial, two whole runs
+    make signoff          # release 1.4, the top at both grades with the descriptor mend: four whole runs
+    make signoff-1.3      # release 1.3, the 1.1 GHz grade, about 100 minutes: both levels, the reserve trial, two whole runs
     make signoff-1.2      # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
     make signoff-1.1      # release 1.1 (commit b5801f9), about 73 minutes
     make signoff-1.0      # release 1.0 (commit 2c30fd2), about two and a half hours
@@ -383,6 +496,13 @@ its configurations and every own check, each step with its own log under
 tree), and fails if any step failed. `SIGNOFF_RUN_FLAGS=--release` makes the whole
 runs release runs.
 
+Release 1.4: `make rtl-r14` (the patched copy), `make r14-synth` (the top at both
+grades), `make r14-layout` (both tops; `r14-top` and `r14-top-1100` alone),
+`make r14-flat-timing`, `make r14-ir-split`, `make r14-check-scan-top`,
+`make r14-cell-reports`, `make r14-cell-classes`, `make r14-pin-order-check` (each
+also with the prefix `r14-1100-` for the 1.1 GHz top), `make r14-fourstate`,
+`make r14-assertion-bad`, `make r14-descriptor-bad`, `make r14-pictures`,
+`make handoff-r14` and `make handoff-r14-1100`.
 Release 1.3: `make rtl-r2` (revision 2's patched copy), `make r13-synth` (both levels
 at 909 ps), `make r13-layout` (the grade's layouts), `make r13-trial` (the trial of the
 ECO reserve), `make netlist-check` (the synthesized netlists of both revisions against
