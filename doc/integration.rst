@@ -428,6 +428,31 @@ The grade keeps release 1.2's pool of spare cells and a setup reserve of 140 ps 
 compare register and the inexact flags for a later metal-only change of revision 2's
 size (the release record gives the trials).
 
+Release 1.4: the descriptor taken at acceptance
+-----------------------------------------------
+
+Release 1.4 replaces the top at both grades. A quad now keeps the descriptor that
+stood when it was accepted, also while it waits at the west port (see Software,
+below); the registers, ``ID`` (0x53485302), latencies and throughput are unchanged.
+The partitions are those of release 1.2's ECO at 1.0 GHz and of release 1.3 at
+1.1 GHz, with the same views. The top keeps its grade's outline, pin edges, order,
+layers and places (the frozen check holds them to the 1.2 base), so it drops in for
+either earlier top; its timing models are new, since it is a new layout. Its hand-off
+views are written by ``make handoff-r14`` and ``make handoff-r14-1100`` into
+``build/handoff/r14`` and ``build/handoff/r14g``.
+
+=====================================  ====================  ====================
+Figure (runs W53 and W54)              1.0 GHz               1.1 GHz
+=====================================  ====================  ====================
+power at TT on the workload            108.25 mW             114.97 mW
+IR drop of the top, VDD / VSS          1.896% / 1.599%       2.029% / 1.711%
+IR drop with the partition, VDD / VSS  2.106% / 1.885%       2.501% / 2.192%
+setup slack at SS, top                 +27.4 ps              +1.6 ps
+=====================================  ====================  ====================
+
+The IR split is that of each grade (1% and 2% at 1.0 GHz, 0.75% and 2.25% at
+1.1 GHz, 3% in all).
+
 What is open or rests on estimates
 ----------------------------------
 
