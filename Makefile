@@ -363,14 +363,15 @@ netlist-record: $(addprefix $(BUILD)/,$(NETLIST_FILES))
 # The partition's chain lays out release 1.3's partition, the 1.1 GHz grade, through
 # placement, on the updated kit that it builds first. A chain that starts with @STEP waits for that step of
 # another chain and fails its own steps unrun when STEP failed, so that the kit's
-# checks never write the kit in a make run of their own beside the layout.
+# checks never write the kit in a make run of their own beside the layout. Release
+# 1.4's bench waits for the kit too, since its configuration's corners read it.
 PART_FLOW_TARGET ?= ci-r13-place
 PART_CHECK_TARGET ?= r13-part-check
 
 CI_CHAINS := installed \
 	bench-shs_top,mutants-shs_top \
 	bench-shs_part,mutants-shs_part \
-	rtl-r14,bench-shs_top_r14,r14-fourstate,r14-assertion-bad,r14-descriptor-bad \
+	@kit-update,rtl-r14,bench-shs_top_r14,r14-fourstate,r14-assertion-bad,r14-descriptor-bad \
 	kit-update,r13-synth,$(PART_FLOW_TARGET),$(PART_CHECK_TARGET),ci-r13-equivalence,ci-r13-early,ci-r13-check-scan-part,ci-r13-check-scan-bad,r13-spare-check-bad \
 	synth-top,early-shs_top,model-tests,cell-report-bad,cell-classes-bad,slack-correlation-bad,ir-split-bad,check-fourstate,check-fourstate-bad \
 	@kit-update,kit-check,kit-check-bad
