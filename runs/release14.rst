@@ -175,6 +175,21 @@ Release run in a fresh clone (W55)
 ``make signoff SIGNOFF_RUN_FLAGS=--release`` in a fresh clone of commit 175ad8a with an
 empty HOME had not finished at the time of writing.
 
+CI in a fresh clone (C8, C9)
+----------------------------
+
+CI gained a chain for release 1.4: the sign-off command's lock, design and bench checks
+of ``shs_top_r14`` on the patched copy, the four-state check of the copy and the two
+bad inputs. C8, ``.ci/run`` in a fresh clone of commit 175ad8a with an empty HOME,
+failed that bench step alone (``ci: 29 passed, 1 failed``, 595 s)::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: corner SS: there is no file build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib*
+
+The configuration's corners name the updated kit, which another chain builds. The new
+chain now waits for that step (commit b20feb1). C9, a fresh clone of b20feb1, passed
+``ci: 30 passed, 0 failed`` in 573 s, beside the release run W55.
+
 What was not done
 -----------------
 

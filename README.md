@@ -476,9 +476,9 @@ and the slack correlation; the kit's capacitance and Liberty check; and the
 project's own checks (cell report, cell classes, slack correlation, IR split,
 four-state reset check, scan shift simulation, kit check, spare check), each also run
 on a bad input that must fail. Coverage of 90% of lines and branches is part of the
-coverage step. CI passed in a clean clone of commit 31f0bc1 in 629 s, with the
-machine shared with two whole sign-off runs (run C7); the project's CI passed on
-commit 97b151d in 497 s. The flows after placement and those of releases 1.0 to 1.2 are not
+coverage step. CI passed in a clean clone of commit b20feb1 in 573 s, 30 steps, with
+the machine shared with a whole release run (run C9); the project's CI passed on
+commit dd9ff72 in 544 s. The flows after placement and those of releases 1.0 to 1.2 are not
 in CI; `make signoff`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
 run them.
 
