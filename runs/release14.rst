@@ -173,7 +173,22 @@ Release run in a fresh clone (W55)
 ----------------------------------
 
 ``make signoff SIGNOFF_RUN_FLAGS=--release`` in a fresh clone of commit 175ad8a with an
-empty HOME had not finished at the time of writing.
+empty HOME took 8,512 s and ended::
+
+    step signoff-shs_top_r14: passed 2744 s
+    step signoff-shs_top_r14_1100: passed 2945 s
+    step r14-ir-split: passed 1 s
+    step r14-1100-ir-split: passed 1 s
+    signoff: 37 steps, 0 failed; logs in build/steps
+
+All four release runs are SIGNOFF PASS: ``shs_part_r12_eco`` and ``shs_part_1100``
+with 29 checks, ``shs_top_r14`` and ``shs_top_r14_1100`` with 30 (``record`` now
+compares the figures of W53 and W54, which it found equal). The run rebuilt the 1.2
+base, the ECO partition, release 1.3's partition and both tops from the committed
+files; 30 of their files (final DEF, GDS, netlist and SPEF of each level, the
+partitions' views and the tops' synthesized netlists) are byte for byte those of the
+working tree. It ran beside C9 on the same machine, which had 24 GB of swap added for
+the session (not part of the project).
 
 CI in a fresh clone (C8, C9)
 ----------------------------

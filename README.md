@@ -36,8 +36,8 @@ r14-layout`, builds `build/shs_top_r14` and `build/shs_top_r14_1100`; configurat
 `shs_top_r14` and `shs_top_r14_1100`, with the locked limits of their grade). The
 record is `runs/release14.rst`.
 
-Status at the time of writing (design, bench and flow files of commit 755ee97, runs
-named):
+Status at the time of writing (design, bench and flow files of commit 175ad8a; the
+later commits change only the CI chain and the records; runs named):
 
 * **Both tops signed off** with `--record`: `shs_top_r14` in W53 and
   `shs_top_r14_1100` in W54, each SIGNOFF PASS with 29 checks, among them `frozen`
@@ -46,8 +46,12 @@ named):
   and `ir`. They ran in a clone of commit 0786f34 that shared the working tree's build
   folder, so that bench edits in the working tree could not reach them; the bench then
   gained the steps of row D3 (commit 755ee97).
-  The release run in a fresh clone, `make signoff SIGNOFF_RUN_FLAGS=--release` (W55),
-  had not finished at the time of writing.
+* **Release run.** In a fresh clone of commit 175ad8a with an empty HOME, `make
+  signoff SIGNOFF_RUN_FLAGS=--release` (run W55, 142 minutes) ended `signoff: 37
+  steps, 0 failed`: the release runs of `shs_part_r12_eco`, `shs_part_1100`,
+  `shs_top_r14` and `shs_top_r14_1100` are all SIGNOFF PASS, with the figures of W51
+  to W54, every own check passed, the IR splits among them, and the rebuilt layouts
+  equal the working tree's byte for byte (30 files compared).
 * **Partitions:** `shs_part_r12_eco` (W51) and `shs_part_1100` (W52) ran again whole,
   SIGNOFF PASS, with the figures of their earlier runs (14.595 and 15.331 mW).
 * **The fault and its test.** The bench's run `descriptor_wait` (after `meet` in both
@@ -484,7 +488,7 @@ run them.
 
 Each release is rebuilt and signed off by one command, outside CI:
 
-    make signoff          # release 1.4, the top at both grades with the descriptor mend: four whole runs
+    make signoff          # release 1.4, the top at both grades with the descriptor mend, about 140 minutes: four whole runs
     make signoff-1.3      # release 1.3, the 1.1 GHz grade, about 100 minutes: both levels, the reserve trial, two whole runs
     make signoff-1.2      # release 1.2 (commit 4345e1e), about two hours: both bases, the ECO of revision 2, four whole runs
     make signoff-1.1      # release 1.1 (commit b5801f9), about 73 minutes
