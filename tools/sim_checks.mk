@@ -15,6 +15,21 @@ define sim_missing
 	command -v $(SIM) > /dev/null || { echo "$(SIM) is not installed" | tee $(1)/sim.log; echo 127 > $(1)/status; exit 0; }
 endef
 
+# $(call bench_sim,DIR,RTL_ROOT,DEFINES,PLUSARGS): the top-level bench on the top's RTL
+# under RTL_ROOT, with the RTL's macros and the bench's plusargs; DIR/sim.log and DIR/status
+define bench_sim
+	$(call sim_missing,$(1)); \
+	printf '%s\n' $(addprefix $(abspath $(2))/,$(TOP_RTL)) $(abspath $(wildcard tb/models/*.sv) $(wildcard tb/*.sv)) > $(1)/files.f; \
+	status=0; $(CHECK_SIM) -f $(1)/files.f $(addprefix -D ,$(3)) --top shs_tb $(4) > $(1)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(1)/status
+endef
+
+# $(call sim_assertion_failed,LOG,FILE,MESSAGE): true when LOG holds a failed assertion of
+# FILE with MESSAGE, as the simulator reports one
+sim_assertion_failed = grep -q '^ERROR: .*$(2):[0-9]*: $(3)' $(1)
+# $(call sim_error_free,LOG): true when LOG holds no error of the simulator's
+sim_error_free = ! grep -q '^ERROR' $(1)
+
 # Four-state reset check
 FOURSTATE_BENCH := tests/fourstate_tb.sv
 FOURSTATE_BAD_PATCH := tests/cases/fourstate_no_reset.patch
