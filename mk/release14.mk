@@ -123,27 +123,23 @@ r14-fourstate: $(R14_COPY)/applied
 	@$(call fourstate_sim,$(R14_CHECKS)/fourstate,$(R14_COPY),SHS_REVISION_2)
 	@log=$(R14_CHECKS)/fourstate/sim.log; \
 	  $(call check_verdict,r14-fourstate,[ "$$(cat $(R14_CHECKS)/fourstate/status)" = 0 ] \
-	    && [ "$$(grep '^FOURSTATE' $$log | tail -n 1)" = "FOURSTATE PASS" ] && ! grep -q '^ERROR' $$log,\
+	    && [ "$$(grep '^FOURSTATE' $$log | tail -n 1)" = "FOURSTATE PASS" ] && $(call sim_error_free,$$log),\
 	    every control output of shs_top known after reset in $$log)
 
 # The miss port's free-entry assertion on a bad input: the release's RTL with two of
 # the four miss entries never free, on which the bench's stall run must stop on it
 R14_ASSERTION_BAD := $(R14_CHECKS)/assertion_bad
 R14_ASSERTION_BAD_PATCH := tests/cases/miss_port_two_entries.patch
-R14_BENCH_FILES = $(abspath $(wildcard tb/models/*.sv) $(wildcard tb/*.sv))
 
 .PHONY: r14-assertion-bad r14-descriptor-bad
 r14-assertion-bad: $(R14_COPY)/applied
 	@rm -rf $(R14_ASSERTION_BAD) && mkdir -p $(R14_ASSERTION_BAD)
 	@cp -r $(R14_COPY)/rtl $(R14_ASSERTION_BAD)/
 	patch -d $(R14_ASSERTION_BAD) -p1 -s --forward --no-backup-if-mismatch < $(R14_ASSERTION_BAD_PATCH)
-	@$(call sim_missing,$(R14_ASSERTION_BAD)); \
-	  printf '%s\n' $(addprefix $(abspath $(R14_ASSERTION_BAD))/,$(TOP_RTL)) $(R14_BENCH_FILES) > $(R14_ASSERTION_BAD)/files.f; \
-	  status=0; $(CHECK_SIM) -f $(R14_ASSERTION_BAD)/files.f -D SHS_REVISION_2 --top shs_tb +test=stall \
-	    > $(R14_ASSERTION_BAD)/sim.log 2>&1 || status=$$?; echo $$status > $(R14_ASSERTION_BAD)/status
-	@log=$(R14_ASSERTION_BAD)/sim.log; grep -m 3 -E '^(ERROR|BENCH)' $$log || true; \
+	@$(call bench_sim,$(R14_ASSERTION_BAD),$(R14_ASSERTION_BAD),SHS_REVISION_2,+test=stall)
+	@log=$(R14_ASSERTION_BAD)/sim.log; grep -m 3 '^BENCH' $$log || true; \
 	  $(call check_verdict,r14-assertion-bad,[ "$$(cat $(R14_ASSERTION_BAD)/status)" != 0 ] \
-	    && grep -q '^ERROR: .*shs_top_miss_port.sv:[0-9]*: miss port: no free entry for a metadata miss' $$log,\
+	    && $(call sim_assertion_failed,$$log,shs_top_miss_port.sv,miss port: no free entry for a metadata miss),\
 	    the run with two miss entries never free stopped on the free-entry assertion in $$log)
 
 # The directed run of the descriptor rule on its bad input: revision 2 without the
@@ -154,10 +150,7 @@ R14_DESCRIPTOR_BAD := $(R14_CHECKS)/descriptor_bad
 .PHONY: r14-descriptor-bad
 r14-descriptor-bad: $(R2_COPY)/applied
 	@rm -rf $(R14_DESCRIPTOR_BAD) && mkdir -p $(R14_DESCRIPTOR_BAD)
-	@$(call sim_missing,$(R14_DESCRIPTOR_BAD)); \
-	  printf '%s\n' $(addprefix $(abspath $(R2_COPY))/,$(TOP_RTL)) $(R14_BENCH_FILES) > $(R14_DESCRIPTOR_BAD)/files.f; \
-	  status=0; $(CHECK_SIM) -f $(R14_DESCRIPTOR_BAD)/files.f -D SHS_REVISION_2 --top shs_tb +test=descriptor_wait \
-	    > $(R14_DESCRIPTOR_BAD)/sim.log 2>&1 || status=$$?; echo $$status > $(R14_DESCRIPTOR_BAD)/status
+	@$(call bench_sim,$(R14_DESCRIPTOR_BAD),$(R2_COPY),SHS_REVISION_2,+test=descriptor_wait)
 	@log=$(R14_DESCRIPTOR_BAD)/sim.log; grep -m 2 '^BENCH FAIL' $$log || true; \
 	  failures=$$(grep -c '^BENCH FAIL: tag .* before the address phase of the descriptor write .* must use the old descriptor' $$log); \
 	  $(call check_verdict,r14-descriptor-bad,[ "$$(cat $(R14_DESCRIPTOR_BAD)/status)" != 0 ] && [ $$failures -eq 4 ],\
