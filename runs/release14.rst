@@ -205,6 +205,12 @@ The configuration's corners name the updated kit, which another chain builds. Th
 chain now waits for that step (commit b20feb1). C9, a fresh clone of b20feb1, passed
 ``ci: 30 passed, 0 failed`` in 573 s, beside the release run W55.
 
+After W55 the three simulation checks of the release (the four-state run and the two
+bad inputs) moved their simulator call and the simulator's message formats into the
+simulation checks' recipes, with no change of what they run or judge. All three pass
+again, and C10, CI in a fresh clone of commit d82e529, passed ``ci: 30 passed, 0
+failed`` in 637 s.
+
 What was not done
 -----------------
 

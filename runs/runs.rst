@@ -85,4 +85,4 @@ Records
 * `Revision 2 in the RTL, the model and the bench <revision2.rst>`_ (runs N1 to N8)
 * `Release 1.2 <release12.rst>`_ (runs X1 to X6, W27 to W35)
 * `Release 1.3, the 1.1 GHz grade <release13.rst>`_ (runs H1 to H6, J1 to J3, W36 on)
-* `Release 1.4, the descriptor taken at acceptance <release14.rst>`_ (runs B3 to B5, H8, H9, W51 to W55, C8)
+* `Release 1.4, the descriptor taken at acceptance <release14.rst>`_ (runs B3 to B5, H8, H9, W51 to W55, C8 to C10)

@@ -37,7 +37,8 @@ r14-layout`, builds `build/shs_top_r14` and `build/shs_top_r14_1100`; configurat
 record is `runs/release14.rst`.
 
 Status at the time of writing (design, bench and flow files of commit 175ad8a; the
-later commits change only the CI chain and the records; runs named):
+later commits change only the CI chain, the calls of three simulation checks and the
+records; runs named):
 
 * **Both tops signed off** with `--record`: `shs_top_r14` in W53 and
   `shs_top_r14_1100` in W54, each SIGNOFF PASS with 29 checks, among them `frozen`
@@ -480,9 +481,9 @@ and the slack correlation; the kit's capacitance and Liberty check; and the
 project's own checks (cell report, cell classes, slack correlation, IR split,
 four-state reset check, scan shift simulation, kit check, spare check), each also run
 on a bad input that must fail. Coverage of 90% of lines and branches is part of the
-coverage step. CI passed in a clean clone of commit b20feb1 in 573 s, 30 steps, with
-the machine shared with a whole release run (run C9); the project's CI passed on
-commit dd9ff72 in 544 s. The flows after placement and those of releases 1.0 to 1.2 are not
+coverage step. CI passed in a clean clone of commit d82e529 in 637 s, 30 steps (run
+C10), and of commit b20feb1 in 573 s beside a whole release run (C9); the project's CI
+passed on commit dd9ff72 in 544 s. The flows after placement and those of releases 1.0 to 1.2 are not
 in CI; `make signoff`, `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0`
 run them.
 
